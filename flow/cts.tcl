@@ -371,7 +371,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair after the tree
-repair_design
+repair_design -slew_margin $margin(slew) -cap_margin $margin(slew)
 repair_timing -setup -setup_margin $margin(cts,setup) -repair_tns 100
 repair_timing -hold -hold_margin $margin(cts,hold)
 detailed_placement

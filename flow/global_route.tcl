@@ -25,7 +25,7 @@ foreach corner {ss ff} {
 }
 
 # repair on global-route parasitics
-repair_design
+repair_design -slew_margin $margin(slew) -cap_margin $margin(slew)
 repair_timing -setup -setup_margin $margin(global_route,setup) -repair_tns 100
 repair_timing -hold -hold_margin $margin(global_route,hold)
 global_route -start_incremental

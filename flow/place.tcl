@@ -4,6 +4,13 @@ read_corner_liberty SS
 read_db build/pdn/pdn.odb
 read_flow_constraints
 
+# tie cells
+# Synthesis leaves one tie cell of each kind for the whole block. Its net would run the length
+# of the strip (2.5 ns slew in route-2), so every load gets a tie cell of its own.
+foreach {cell port} {TIELOx1 L TIEHIx1 H} {
+    repair_tie_fanout [lindex [get_lib_pins */${cell}_ASAP7_75t_[vt_tag [lindex $kit(vt_list) 0]]/$port] 0]
+}
+
 # global placement
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 write_db build/place/global.odb
