@@ -1,5 +1,7 @@
 source flow/load.tcl
+read_corner_liberty SS
 read_db build/place/place.odb
+read_flow_constraints
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -117,10 +119,10 @@ for {set given [llength $domain_names]} {$given < $chain_count} {incr given} {
 }
 
 # order along the strip
-# Each domain is cut into bands from north to south, one band per chain with equal counts. A band
-# is walked in slabs from north to south, snaking east and west. The slab height sqrt(3 W H / n)
-# balances the east-west runs against the north-south steps inside a slab.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# Each domain is cut into columns from west to east, one column per chain with equal counts, and
+# each column into a west and an east half. A chain runs south down its west half and north up its
+# east half, so both of its ends lie near the north edge with the scan ports. Chains in bands
+# across the strip left the southern chain ends 700 um from their ports.
 set chain 0
 set chain_flops {}
 set chain_domain {}
@@ -130,29 +132,19 @@ foreach domain $domain_names {
         lassign [$inst getLocation] x y
         lappend located [list $inst $x $y]
     }
-    set located [lsort -integer -decreasing -index 2 [lsort -integer -index 1 $located]]
+    set located [lsort -integer -index 1 [lsort -integer -decreasing -index 2 $located]]
     set count [llength $located]
-    set bands [dict get $chains_of $domain]
+    set columns [dict get $chains_of $domain]
     set start 0
-    for {set band 0} {$band < $bands} {incr band} {
-        set size [expr {$count / $bands + ($band < $count % $bands ? 1 : 0)}]
+    for {set column 0} {$column < $columns} {incr column} {
+        set size [expr {$count / $columns + ($column < $count % $columns ? 1 : 0)}]
         set members [lrange $located $start [expr {$start + $size - 1}]]
         incr start $size
 
-        set xs [lsort -integer [lmap entry $members { lindex $entry 1 }]]
-        set ys [lsort -integer [lmap entry $members { lindex $entry 2 }]]
-        set width [expr {max([lindex $xs end] - [lindex $xs 0], $row_height)}]
-        set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-        set slab [expr {max($row_height, sqrt(3.0 * $width * $height / $size))}]
-        set top [lindex $ys end]
-        set keyed {}
-        foreach entry $members {
-            lassign $entry inst x y
-            set index [expr {int(($top - $y) / $slab)}]
-            set along [expr {$index % 2 ? -$x : $x}]
-            lappend keyed [list $inst $index $along]
-        }
-        set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $entry 0 }]
+        set half [expr {($size + 1) / 2}]
+        set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
+        set up [lsort -integer -index 2 [lrange $members $half end]]
+        set order [lmap entry [concat $down $up] { lindex $entry 0 }]
 
         # A chain must not end on a synchronizer's first stage, whose output may feed nothing but
         # the second stage. Such a flop is moved one place up.
@@ -259,10 +251,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-if {$inserted} {
-    detailed_placement
-    check_placement
-}
+# electrical repair of the links
+# A link can run from one flop to a flop far away, and a chain end to its port across the strip.
+# Left unbuffered, such nets broke the slew limit and cost over a nanosecond of setup at the tree.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+report_stage_slack stitch ss
 
 # report
 set wire_after 0
