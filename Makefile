@@ -7,7 +7,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
 
-.PHONY: bench model early floorplan-check ci signoff
+.PHONY: bench model early floorplan-check ci signoff stage-slack stage-margins
 
 # bench, coverage and mutants on the RTL
 bench:
@@ -29,6 +29,20 @@ floorplan-check: build/stitch/stitch.odb
 ci: bench place early stitch floorplan-check reset-check scan-check
 
 # the whole sign-off from a clean checkout, then the project's own checks
+# The own checks run whatever the verdict, and make fails if either part fails. SIGNOFF_FLAGS can
+# add --record, which renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) backend-checks scan-check reset-check
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) -k backend-checks scan-check reset-check rc-check stage-margins || status=1; \
+	exit $$status
+
+# stage slack of this build into runs/stage_slack.csv, after a whole sign-off run (RUN=name)
+stage-slack:
+	@test -n "$(RUN)" || { echo "stage-slack: give RUN=name"; exit 1; }
+	python3 scripts/stage_margins.py collect $(RUN) $$(git rev-parse --short HEAD) build \
+		build/signoff/penola_fcx/report.json
+
+# every stage margin against its recorded loss, over at least three runs
+stage-margins:
+	python3 scripts/stage_margins.py check runs/stage_slack.csv flow/margins.tcl

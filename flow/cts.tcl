@@ -367,11 +367,10 @@ for {set round 1} {$round <= 5} {incr round} {
     }
 }
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
+report_stage_slack "cts before repair"
 
 # repair after the tree
-repair_design -slew_margin $margin(slew) -cap_margin $margin(slew)
+repair_design -slew_margin $margin(cts,slew) -cap_margin $margin(cts,slew)
 repair_timing -setup -setup_margin $margin(cts,setup) -repair_tns 100
 repair_timing -hold -hold_margin $margin(cts,hold)
 detailed_placement
@@ -383,12 +382,8 @@ write_db build/cts/cts.odb
 report_clock_skew
 foreach corner {ss ff} {
     report_clock_latency -clocks {core_clk mgmt_clk} -scenes $corner
-    foreach side {max min} {
-        set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
-        puts [format "timing cts %s %s worst %.1f ps at %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
-            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-    }
 }
+report_stage_slack cts
 report_tns -max
 report_tns -min
 report_design_area

@@ -32,14 +32,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/route/route.spef
 read_spef -corner ss build/route/route.spef
 read_spef -corner ff build/route/route.spef
-foreach corner {ss ff} {
-    foreach side {max min} {
-        set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
-        puts [format "timing detail_route %s %s worst %.1f ps at %s" $corner \
-            [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack] \
-            [get_full_name [get_property $path endpoint]]]
-    }
-}
+report_stage_slack detail_route
 report_tns -max
 report_tns -min
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout cap slew} \

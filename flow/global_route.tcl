@@ -15,17 +15,10 @@ global_route -congestion_iterations 50 -congestion_report_file build/route/conge
 
 # timing before repair
 estimate_parasitics -global_routing
-foreach corner {ss ff} {
-    foreach side {max min} {
-        set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
-        puts [format "timing global_route before repair %s %s worst %.1f ps at %s" $corner \
-            [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack] \
-            [get_full_name [get_property $path endpoint]]]
-    }
-}
+report_stage_slack "global_route before repair"
 
 # repair on global-route parasitics
-repair_design -slew_margin $margin(slew) -cap_margin $margin(slew)
+repair_design -slew_margin $margin(global_route,slew) -cap_margin $margin(global_route,slew)
 repair_timing -setup -setup_margin $margin(global_route,setup) -repair_tns 100
 repair_timing -hold -hold_margin $margin(global_route,hold)
 global_route -start_incremental
@@ -35,16 +28,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 
 # reports
-set worst {}
-foreach corner {ss ff} {
-    foreach side {max min} {
-        set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
-        dict set worst $corner $side [get_property $path slack]
-        puts [format "timing global_route %s %s worst %.1f ps at %s" $corner \
-            [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack] \
-            [get_full_name [get_property $path endpoint]]]
-    }
-}
+report_stage_slack global_route
 report_tns -max
 report_tns -min
 report_design_area

@@ -31,3 +31,18 @@ proc read_flow_constraints {} {
     set_routing_layers -signal $::kit(min_layer)-$::kit(max_layer) \
         -clock $::kit(min_clock_layer)-$::kit(max_layer)
 }
+
+# Worst setup and hold slack at each loaded corner, one line each, for the stage-margin table. With
+# one corner loaded (placement, scan stitching) only setup is reported, since the clocks are ideal.
+proc report_stage_slack {stage {corners {ss ff}}} {
+    foreach corner $corners {
+        set scene_args [expr {$corner eq "ss" && [llength $corners] == 1 ? {} : [list -scenes $corner]}]
+        set sides [expr {[llength $corners] == 1 ? {max} : {max min}}]
+        foreach side $sides {
+            set path [lindex [find_timing_paths -path_delay $side {*}$scene_args -sort_by_slack] 0]
+            puts [format "timing %s %s %s worst %.1f ps at %s" $stage $corner \
+                [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}

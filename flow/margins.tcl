@@ -1,15 +1,20 @@
 # setup and hold margins by stage, in ps
-# Starting values. Each is to be set from the slack lost between its stage and sign-off over
-# several full runs of this block.
+# Each stage repairs to its margin, which must cover the slack lost to the next stage. The losses
+# are recorded by run in runs/stage_slack.csv and judged by scripts/stage_margins.py. Detailed
+# routing has no repair of its own: its margins are the ECO's on the routed database, and its loss
+# is the one from the ECO's extracted timing to the sign-off.
 set margin(place,setup) 60
-set margin(place,hold) 0
 set margin(cts,setup) 40
 set margin(cts,hold) 20
 set margin(global_route,setup) 25
-set margin(global_route,hold) 15
+# route-2 lost 20.5 ps of FF hold from global to detailed routing, over the 15 ps then set
+set margin(global_route,hold) 25
 set margin(detail_route,setup) 10
 set margin(detail_route,hold) 8
 
-# slew and capacitance margin of repair_design after the tree, in percent
+# slew and capacitance margins of repair_design, in percent
 # Repair on estimated wires left 15 pins of route-2 up to 40% over the slew limit once extracted.
-set margin(slew) 20
+# The ECO repairs on extracted wires and needs less.
+set margin(cts,slew) 20
+set margin(global_route,slew) 20
+set margin(detail_route,slew) 10

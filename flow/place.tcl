@@ -58,7 +58,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # reports
-report_worst_slack -max
+report_stage_slack place ss
 report_tns
 report_design_area
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
