@@ -4,12 +4,13 @@ VIEW_SDC := constraints/penola_fcx_func.sdc constraints/penola_fcx_shift.sdc \
             constraints/penola_fcx_common.sdc constraints/penola_fcx_crossings.sdc
 SIGNOFF_LAYOUT := build/backend/signoff_layout
 
-.PHONY: cts global_route detail_route route final gds views backend-checks slvt-share signoff-layout
+.PHONY: cts global_route detail_route route eco final gds views backend-checks slvt-share signoff-layout
 
 cts: build/cts/cts.odb
 global_route: build/route/global.odb
 detail_route: build/route/route.odb
 route: detail_route
+eco: build/eco/eco.odb
 final: build/final/final.odb
 gds: build/final/final.gds
 views: build/views/penola_fcx.lef $(foreach corner,$(VIEW_CORNERS),build/views/penola_fcx_$(corner).lib) \
@@ -40,8 +41,17 @@ build/route/detail_inputs.md5: build/route/global.odb flow/load.tcl flow/detail_
 build/route/route.odb: build/route/detail_inputs.md5
 	openroad -exit -no_init -threads 8 -log build/route/detail.log flow/detail_route.tcl
 
+# ECO on the routed database: slew, hold and setup repair on extracted parasitics, then the
+# changed nets are routed again
+build/eco/inputs.md5: build/route/route.odb flow/load.tcl flow/eco.tcl flow/layer_rc.tcl \
+		flow/margins.tcl $(FLOW_SDC) FORCE
+	$(call stamp)
+
+build/eco/eco.odb: build/eco/inputs.md5
+	openroad -exit -no_init -threads 8 -log build/eco/eco.log flow/eco.tcl
+
 # fill, final database and netlist
-build/final/inputs.md5: build/route/route.odb flow/load.tcl flow/finish.tcl FORCE
+build/final/inputs.md5: build/eco/eco.odb flow/load.tcl flow/finish.tcl FORCE
 	$(call stamp)
 
 build/final/final.odb build/final/final.def build/final/final.v &: build/final/inputs.md5

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db build/route/route.odb
+read_db build/eco/eco.odb
 
 # fill
 # Plain fillers only. Decap cells carry M1 that can break spacing to the routed wires. Each Vt

@@ -1,0 +1,97 @@
+source flow/load.tcl
+source flow/margins.tcl
+
+# slow and fast corners
+read_slow_fast_liberty
+
+read_db build/route/route.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set block [ord::get_db_block]
+
+# extracted parasitics
+define_process_corner -ext_model_index 0 X
+proc extract_and_report {stage} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef build/eco/$stage.spef
+    read_spef -corner ss build/eco/$stage.spef
+    read_spef -corner ff build/eco/$stage.spef
+    report_stage_slack "eco $stage"
+    report_tns -max
+    report_tns -min
+    report_check_types -max_slew -max_capacitance -violators
+}
+extract_and_report before
+
+# placement before the edits
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# repair on extracted parasitics
+# Nets that repair touches are estimated from placement. Setup repair runs only where an edit
+# breaks a path, since a routed design is changed as little as possible.
+global_route -start_incremental
+repair_design -slew_margin $margin(detail_route,slew) -cap_margin $margin(detail_route,slew)
+repair_timing -hold -hold_margin $margin(detail_route,hold)
+repair_timing -setup -setup_margin $margin(detail_route,setup)
+
+# Only new and changed cells may move, so the rest of the routing stays as it is.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a new, resized or moved cell
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed_cells cells new or changed, [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
+
+# detailed route of the changed nets
+detailed_route -output_drc build/eco/drc.rpt -verbose 1
+set report [open build/eco/drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "eco detailed route: $markers violations"
+if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+}
+write_db build/eco/eco.odb
+
+# timing after the edits
+extract_and_report after
+report_design_area
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout cap slew} \
+    > build/eco/eco_setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -fields {fanout cap slew} \
+    > build/eco/eco_hold_paths.rpt
