@@ -25,6 +25,49 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low until then"
 
+# No register has a writable bit above 15 (Interface, Register port), so synthesis drops the
+# upper half of the held write data.
+[[allow]]
+what = "unread_input"
+names = [
+    "reg_write_data[16]", "reg_write_data[17]", "reg_write_data[18]", "reg_write_data[19]",
+    "reg_write_data[20]", "reg_write_data[21]", "reg_write_data[22]", "reg_write_data[23]",
+    "reg_write_data[24]", "reg_write_data[25]", "reg_write_data[26]", "reg_write_data[27]",
+    "reg_write_data[28]", "reg_write_data[29]", "reg_write_data[30]", "reg_write_data[31]",
+]
+reason = "no register has a writable bit above 15, so the upper half of a write is never read"
+
+# register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.mgmt_request", "u_register_bridge.core_acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.mgmt_write", "u_register_bridge.mgmt_address", "u_register_bridge.mgmt_write_data"]
+reason = "held while the request is up and taken by a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_registers.access_read_data"]
+reason = "held while the acknowledge is up and taken by a clock gate that the synchronized acknowledge opens"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizer of each domain"
+
+# In scan test scan_mode takes the reset ports straight to the flops, so that the tester controls
+# them. They are held inactive while shifting.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers and the tester holds both resets inactive in shift"
+
 [power]
 workload = "test=workload"
 
