@@ -53,31 +53,41 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of every net on a new, resized or moved cell
-set changed_nets {}
+# changed cells
 set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed_nets [$net getName] $net
-        }
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        incr changed_cells
     }
 }
-foreach net [dict values $changed_nets] {
+puts "eco: $changed_cells cells new or changed"
+if {$changed_cells == 0} {
+    global_route -end_incremental
+    write_db build/eco/eco.odb
+    puts "eco: nothing to repair, the routed database stands"
+    exit
+}
+
+# routing again
+# Started from a database, the global router writes guides for every net, and the detailed router
+# then routes each net again on top of its old wires (463,615 markers a third of the way through on
+# route-2, with guides kept only on the 94 changed nets). So every signal wire is removed, the
+# guides are kept, and the whole block is routed again.
+global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr removed
     }
 }
-puts "eco: $changed_cells cells new or changed, [dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
+puts "eco: wires of $removed nets removed"
 
-# detailed route of the changed nets
+# detailed route
 detailed_route -output_drc build/eco/drc.rpt -verbose 1
 set report [open build/eco/drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
