@@ -189,6 +189,8 @@ A frame with a good header is then stored or discarded:
      - freed when the frame leaves the buffer
      - ``frames_received``
 
+A data or trailer word with a byte enable other than 4'b1111 makes the frame malformed even when the message is then cut short or its trailer is missing.
+
 A stored frame is written to the line-receive buffer with ``write_info`` as below. Bits [6:0] are in the places that ``local_receive`` uses, so ``local_transmit`` reads them the same way.
 
 .. list-table::

@@ -352,6 +352,7 @@ module far_end_model (
 
   function automatic void extra_message(extra_message_t kind, ref line_word_t words[$]);
     line_header_t header = new_header(KIND_CREDIT);
+    fc_frame frame;
     case (kind)
       STRAY_WORDS: begin
         words.push_back(line_word($urandom()));
@@ -417,6 +418,18 @@ module far_end_model (
       end
       DROP_CREDIT: short_message(KIND_CREDIT, words);
       MALFORMED_BURST: malformed_burst(words, 24);
+      // a one-word frame with a bad byte enable, then a short message and three starts that each cut the one
+      // before, so that five malformed messages end within five words and must still be counted one by one
+      MALFORMED_CLUSTER: begin
+        frame = new();
+        frame.fill(1);
+        frame_words(words, frame, BAD_DATA_ENABLE);
+        words.push_back(flagged_word(1, 1));
+        words.push_back(flagged_word(1, 0));
+        words.push_back(flagged_word(1, 0));
+        words.push_back(flagged_word(1, 1));
+        count('h028, 4);
+      end
       MUTED_FRAME: begin
         header = new_header(KIND_FRAME);
         header.charge = minimum_charge(DESCRIPTORS);

@@ -1136,6 +1136,7 @@ module penola_fcx_tb;
     // malformed words and messages back to back, each followed at once by the next message; a muted frame
     // without its end is cut by the start of the next message
     far_end.valid_low_percent = 0;
+    far_end.extra_messages.push_back(MALFORMED_CLUSTER);
     repeat (4) begin
       far_end.extra_messages.push_back(MALFORMED_BURST);
       far_end.extra_messages.push_back(STRAY_ENDS);
