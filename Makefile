@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/penola_fcx.toml
 include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
+include flow/rc.mk
 
 .PHONY: bench model early floorplan-check ci signoff stage-slack stage-margins
 

@@ -1,0 +1,31 @@
+RC_DIR := build/rcfit
+RC_FIT_RUN ?= route-2
+RC_GLOBAL_DB ?= build/route/global.odb
+RC_ROUTED_DB ?= build/route/route.odb
+RC_SPEF ?= build/route/route.spef
+RC_INPUTS := RC_CHECK_GLOBAL=$(RC_GLOBAL_DB) RC_CHECK_ROUTED=$(RC_ROUTED_DB) RC_CHECK_SPEF=$(RC_SPEF)
+
+.PHONY: rc-fit rc-check
+
+# The route databases are read as they stand and never rebuilt from here, because a new
+# flow/layer_rc.tcl is itself an input of the global route.
+
+# per-layer fit on nets, then one scale from two trial checks of the worst paths
+# The trial checks are expected to miss the limits, so only their tables are used.
+rc-fit:
+	@mkdir -p $(RC_DIR)
+	rm -f $(RC_DIR)/check_base.rpt $(RC_DIR)/check_step.rpt
+	RC_FIT_GLOBAL=$(RC_GLOBAL_DB) RC_FIT_SPEF=$(RC_SPEF) RC_FIT_TABLE=$(RC_DIR)/net_lengths.csv \
+		$(OPENROAD) -log $(RC_DIR)/fit.log scripts/rc_fit.tcl
+	python3 scripts/rc_fit.py nets $(RC_SPEF) $(RC_DIR)/net_lengths.csv $(RC_DIR) --run $(RC_FIT_RUN)
+	-$(RC_INPUTS) RC_CHECK_LAYER_RC=$(RC_DIR)/layer_rc_base.tcl RC_CHECK_REPORT=$(RC_DIR)/check_base.rpt \
+		$(OPENROAD) -log $(RC_DIR)/check_base.log scripts/rc_check.tcl
+	-$(RC_INPUTS) RC_CHECK_LAYER_RC=$(RC_DIR)/layer_rc_step.tcl RC_CHECK_REPORT=$(RC_DIR)/check_step.rpt \
+		$(OPENROAD) -log $(RC_DIR)/check_step.log scripts/rc_check.tcl
+	python3 scripts/rc_fit.py scale $(RC_DIR) flow/layer_rc.tcl
+
+# estimated path delay against extraction on the current route
+rc-check:
+	@mkdir -p $(RC_DIR)
+	$(RC_INPUTS) RC_CHECK_REPORT=$(RC_DIR)/rc_check.rpt \
+		$(OPENROAD) -log $(RC_DIR)/rc_check.log scripts/rc_check.tcl
