@@ -232,6 +232,13 @@ The skew target is 80 ps over the registers of ``core_clk``. The macros are left
 
 ``mgmt_clk`` enters beside ``core_clk`` and has a small separate tree inside the north band, where all its registers sit.
 
+Scan chains
+-----------
+
+The chains are stitched by location after placement. The flops of each clock domain are cut into columns along the strip, one column for each chain and with equal counts, and each column into a west and an east half. A chain runs south down its west half and back north up its east half, so both of its ends lie near the north edge, where the scan ports are. The 20 core chains are about 4 um wide and run the length of the strip, and the management chain stays in the north band. Links that break the slew or load limit are buffered at stitching.
+
+Chains cut in bands across the strip put the southern chain ends about 700 um from their ports. At the port budget of 400 ps such an output path is wire, and it missed setup by 74 ps after global routing (run route-3). In columns, the worst path of the stitched database is an internal one with 46 ps to spare, and the links are 32.2 mm long in all against 39.3 mm (runs route-4 and route-3).
+
 Signal layers
 -------------
 

@@ -77,20 +77,23 @@ def collect(run, commit, build, report_path):
                     found += 1
         if found == 0:
             print(f"stage margins: note: no stage slack line in {log}, its points are left empty")
-    if "eco_after_setup" not in row and "detail_route_setup" in row:
+    # a run that stopped before the sign-off is given "-" for its report
+    if report_path != "-":
+        if not os.path.isfile(report_path):
+            fail(f"missing sign-off report {report_path}")
+        with open(report_path) as handle:
+            figures = json.load(handle).get("figures", {})
+        setup = [value for key, value in figures.items() if re.fullmatch(r"setup_slack_.+_SS_ns", key)]
+        if not setup or "hold_slack_ns" not in figures:
+            fail(f"{report_path} has no setup or hold slack figures")
+        row["signoff_setup"] = round(1000 * min(setup), 1)
+        row["signoff_hold"] = round(1000 * figures["hold_slack_ns"], 1)
+
+    if "eco_after_setup" not in row and "detail_route_setup" in row and "signoff_setup" in row:
         # a run made before the ECO stage signs off the detailed-route database itself
         print("stage margins: note: no ECO in this run, the detailed-route slack stands for it")
         row["eco_after_setup"] = row["detail_route_setup"]
         row["eco_after_hold"] = row["detail_route_hold"]
-    if not os.path.isfile(report_path):
-        fail(f"missing sign-off report {report_path}")
-    with open(report_path) as handle:
-        figures = json.load(handle).get("figures", {})
-    setup = [value for key, value in figures.items() if re.fullmatch(r"setup_slack_.+_SS_ns", key)]
-    if not setup or "hold_slack_ns" not in figures:
-        fail(f"{report_path} has no setup or hold slack figures")
-    row["signoff_setup"] = round(1000 * min(setup), 1)
-    row["signoff_hold"] = round(1000 * figures["hold_slack_ns"], 1)
 
     path = "runs/stage_slack.csv"
     rows = read_rows(path) if os.path.isfile(path) else []
@@ -130,7 +133,10 @@ def read_margins(path):
 
 
 def check(csv_path, margins_path):
-    rows = read_rows(csv_path)
+    # Only full runs count, that is runs that reached the sign-off.
+    recorded = read_rows(csv_path)
+    rows = [row for row in recorded if row.get("signoff_setup") and row.get("signoff_hold")]
+    print(f"stage margins: {len(rows)} full runs of {len(recorded)} recorded")
     margins = read_margins(margins_path)
     failed = []
     print(f"{'stage':<14}{'check':<7}{'margin':>8}{'worst loss':>12}  losses by run (ps)")
