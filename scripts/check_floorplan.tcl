@@ -202,31 +202,60 @@ if {![llength $scan_flops]} {
     lappend problems "no scan flops"
 }
 
+# A link may pass buffers and inverters that the stitching and repair added, and the net of a flop
+# output also feeds its logic. The next scan input is searched through single-input cells.
+proc next_scan_input {net visited} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set following {}
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [dict exists $visited [$inst getName]]} continue
+                if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+                set inputs [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+                if {[llength $inputs] != 1 || [$inst isBlock]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend following [$output getNet] }
+                }
+            }
+        }
+        set nets $following
+    }
+    return NULL
+}
+
 set chains 0
+set ports 0
+set chained 0
 foreach bterm [$block getBTerms] {
     if {![string match {scan_in*} [$bterm getName]]} continue
+    incr ports
     set net [$bterm getNet]
     set length 0
     set visited {}
     while {$net ne "NULL"} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] ne "SI"} continue
-            set flop [$iterm getInst]
-            if {[dict exists $visited [$flop getName]]} break
-            dict set visited [$flop getName] 1
-            incr length
-            foreach output [$flop getITerms] {
-                if {[$output isOutputSignal]} { set next [$output getNet] }
-            }
-            break
+        set scan_input [next_scan_input $net $visited]
+        if {$scan_input eq "NULL"} break
+        set flop [$scan_input getInst]
+        dict set visited [$flop getName] 1
+        incr length
+        set net "NULL"
+        foreach output [$flop getITerms] {
+            if {[$output isOutputSignal]} { set net [$output getNet] }
         }
-        set net $next
     }
     if {$length} { incr chains }
+    incr chained $length
     if {$length > 500} {
         lappend problems "chain from [$bterm getName] holds $length flops"
     }
+}
+if {$chains && $chains != $ports} {
+    lappend problems "$chains of $ports scan inputs lead to a chain"
+}
+if {$chains && $chained != [llength $scan_flops]} {
+    lappend problems "$chained of [llength $scan_flops] scan flops lie on a chain from a scan input"
 }
 puts "  [llength $scan_flops] scan flops, $chains chains stitched"
 verdict scan $problems
