@@ -216,20 +216,22 @@ module buffer_manager #(
   end
 
   // staging buffer
-  logic [63:0] staging_data [STAGING];
-  block_t      staging_block [STAGING];
-  logic [2:0]  staging_row [STAGING];
-  logic        staging_two [STAGING];
-  logic        staging_last [STAGING];
-  logic [1:0]  staging_head;
-  logic [1:0]  staging_tail;
-  logic [2:0]  staging_count;
-  logic [2:0]  staging_count_next;
-  logic        staging_push;
-  logic        staging_pop;
+  logic [STAGING-1:0][63:0] staging_data;
+  block_t [STAGING-1:0]     staging_block;
+  logic [STAGING-1:0][2:0]  staging_row;
+  logic [STAGING-1:0]       staging_two;
+  logic [STAGING-1:0]       staging_last;
+  logic [1:0]               staging_head;
+  logic [1:0]               staging_tail;
+  logic [2:0]               staging_count;
+  logic [2:0]               staging_count_next;
+  logic                     staging_push;
+  logic                     staging_pop;
+  block_t                   staging_head_block;
 
   assign staging_push = keep_word && (position[0] || write_last);
   assign staging_pop = write_slot && staging_count != 3'd0;
+  assign staging_head_block = staging_block[staging_head];
   assign staging_count_next = staging_count + 3'(staging_push) - 3'(staging_pop);
 
   always_ff @(posedge clk) begin
@@ -470,7 +472,7 @@ module buffer_manager #(
       request_write <= 1'b0;
       request_read <= 1'b0;
     end else if (write_slot) begin
-      request_enable <= staging_pop ? bank_enable(staging_block[staging_head]) : '0;
+      request_enable <= staging_pop ? bank_enable(staging_head_block) : '0;
       request_write <= staging_pop;
       request_read <= 1'b0;
     end else begin
@@ -482,7 +484,7 @@ module buffer_manager #(
 
   always_ff @(posedge clk) begin
     if (staging_pop) begin
-      request_address <= {staging_block[staging_head][7:0], staging_row[staging_head]};
+      request_address <= {staging_head_block[7:0], staging_row[staging_head]};
       request_codeword <= encoded;
     end else if (issue) begin
       request_address <= {issue_block[7:0], issue_row};
@@ -604,22 +606,24 @@ module buffer_manager #(
   end
 
   // prefetch buffer
-  logic [63:0] prefetch_data [PREFETCH];
-  logic        prefetch_bad [PREFETCH];
-  logic        prefetch_last [PREFETCH];
-  logic        prefetch_two [PREFETCH];
-  logic [2:0]  prefetch_head;
-  logic [2:0]  prefetch_tail;
-  logic [2:0]  prefetch_count;
-  logic [2:0]  prefetch_count_next;
-  logic        word_select;
+  logic [PREFETCH-1:0][63:0] prefetch_data;
+  logic [PREFETCH-1:0]       prefetch_bad;
+  logic [PREFETCH-1:0]       prefetch_last;
+  logic [PREFETCH-1:0]       prefetch_two;
+  logic [2:0]                prefetch_head;
+  logic [2:0]                prefetch_tail;
+  logic [2:0]                prefetch_count;
+  logic [2:0]                prefetch_count_next;
+  logic [63:0]               prefetch_word;
+  logic                      word_select;
 
   assign word_taken = read_valid && read_ready;
   assign entry_done = word_taken && (word_select || !prefetch_two[prefetch_head]);
   assign delivered_last = word_taken && read_last;
   assign prefetch_count_next = prefetch_count + 3'(word_valid) - 3'(entry_done);
 
-  assign read_data = word_select ? prefetch_data[prefetch_head][63:32] : prefetch_data[prefetch_head][31:0];
+  assign prefetch_word = prefetch_data[prefetch_head];
+  assign read_data = word_select ? prefetch_word[63:32] : prefetch_word[31:0];
   assign read_last = prefetch_last[prefetch_head] && (word_select || !prefetch_two[prefetch_head]);
   assign read_uncorrectable = prefetch_bad[prefetch_head];
 

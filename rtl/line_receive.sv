@@ -59,14 +59,15 @@ module line_receive #(
   localparam logic [2:0] EOF_NI = 3'd2;
 
   // input skid buffer, ready is a register
-  logic [1:0]  input_count;
-  logic [1:0]  input_count_next;
-  logic        input_read;
-  logic        input_write;
-  logic [37:0] input_entry [2];
-  logic        input_push;
-  logic        input_pop;
-  logic        output_space;
+  logic [1:0]       input_count;
+  logic [1:0]       input_count_next;
+  logic             input_read;
+  logic             input_write;
+  logic [1:0][37:0] input_entry;
+  logic [37:0]      input_head;
+  logic             input_push;
+  logic             input_pop;
+  logic             output_space;
 
   assign input_push = framer_rx_valid && framer_rx_ready;
   assign input_pop = input_count != 2'd0 && (guard || output_space);
@@ -96,6 +97,8 @@ module line_receive #(
     end
   end
 
+  assign input_head = input_entry[input_read];
+
   // parse register after the skid buffer
   logic        taken;
   logic        taken_in_guard;
@@ -114,14 +117,14 @@ module line_receive #(
     end else begin
       taken <= input_pop;
       taken_in_guard <= guard;
-      word_start <= input_entry[input_read][37];
-      word_end <= input_entry[input_read][36];
-      word_whole <= input_entry[input_read][35:32] == 4'hF;
+      word_start <= input_head[37];
+      word_end <= input_head[36];
+      word_whole <= input_head[35:32] == 4'hF;
     end
   end
 
   always_ff @(posedge clk) begin
-    word <= input_entry[input_read][31:0];
+    word <= input_head[31:0];
   end
 
   // word position within its message
@@ -248,17 +251,11 @@ module line_receive #(
   always_ff @(posedge clk) begin
     if (reset) begin
       check_valid <= 1'b0;
-      check_end <= 1'b0;
       check_whole <= 1'b0;
     end else begin
       check_valid <= parse && member && at_check;
-      check_end <= word_end;
       check_whole <= header_whole && word_whole;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    check_word <= word;
   end
 
   logic [3:0] message_type;
@@ -464,13 +461,13 @@ module line_receive #(
   end
 
   // data words wait three stages for the decision on their frame
-  logic [2:0]  pipe_valid;
-  logic [2:0]  pipe_start;
-  logic [2:0]  pipe_end;
-  logic [2:0]  pipe_whole;
-  logic [2:0]  pipe_data;
-  logic [2:0]  pipe_trailer;
-  logic [31:0] pipe_word [3];
+  logic [2:0]       pipe_valid;
+  logic [2:0]       pipe_start;
+  logic [2:0]       pipe_end;
+  logic [2:0]       pipe_whole;
+  logic [2:0]       pipe_data;
+  logic [2:0]       pipe_trailer;
+  logic [2:0][31:0] pipe_word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -495,6 +492,10 @@ module line_receive #(
     pipe_word[1] <= pipe_word[0];
     pipe_word[2] <= pipe_word[1];
   end
+
+  // the check stage reads the first pipe stage, which holds the same word
+  assign check_word = pipe_word[0];
+  assign check_end = pipe_end[0];
 
   // write stage: each word is held until the next shows whether it is the last
   logic        storing;
@@ -581,11 +582,12 @@ module line_receive #(
   end
 
   // output queue toward the line-receive buffer
-  logic [3:0]  output_count;
-  logic [2:0]  output_read;
-  logic [2:0]  output_write;
-  logic [50:0] output_entry [OUTPUT_DEPTH];
-  logic        output_pop;
+  logic [3:0]                    output_count;
+  logic [2:0]                    output_read;
+  logic [2:0]                    output_write;
+  logic [OUTPUT_DEPTH-1:0][50:0] output_entry;
+  logic [50:0]                   output_head;
+  logic                          output_pop;
 
   assign output_pop = write_valid && write_ready;
 
@@ -616,11 +618,12 @@ module line_receive #(
   end
 
   assign write_valid = output_count != 4'd0;
-  assign write_info = output_entry[output_read][50:35];
-  assign write_keep = output_entry[output_read][34];
-  assign write_last = output_entry[output_read][33];
-  assign write_first = output_entry[output_read][32];
-  assign write_data = output_entry[output_read][31:0];
+  assign output_head = output_entry[output_read];
+  assign write_info = output_head[50:35];
+  assign write_keep = output_head[34];
+  assign write_last = output_head[33];
+  assign write_first = output_head[32];
+  assign write_data = output_head[31:0];
 
   // a frame that the buffer drops after its last word still owes its charge
   logic       kept_last;

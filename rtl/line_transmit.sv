@@ -71,6 +71,10 @@ module line_transmit #(
   } phase_t;
 
   mode_t       mode;
+
+  // synthesis keeps this encoding, because a state register recoded under its own name
+  // can no longer be paired bit for bit with the RTL in the equivalence check
+  (* fsm_encoding = "none" *)
   phase_t      phase;
   logic [17:0] guard_count;
   logic [16:0] idle_count;
@@ -250,13 +254,11 @@ module line_transmit #(
       reported_freed <= '0;
       message_frame <= 1'b0;
       read_start <= 1'b0;
-      frames_sent <= 1'b0;
       credit_messages_sent <= 1'b0;
       restarts_sent <= 1'b0;
       acknowledges_sent <= 1'b0;
     end else begin
       read_start <= send_frame;
-      frames_sent <= send_frame;
       credit_messages_sent <= send_credit;
       restarts_sent <= send_restart;
       acknowledges_sent <= send_acknowledge;
@@ -299,15 +301,16 @@ module line_transmit #(
   end
 
   // skid buffer in front of the framer output register
-  logic [1:0]  skid_count;
-  logic        skid_read;
-  logic        skid_write;
-  logic [33:0] skid_entry [2];
-  logic        skid_room;
-  logic        skid_push;
-  logic [33:0] skid_word;
-  logic        load;
-  logic        skid_pop;
+  logic [1:0]       skid_count;
+  logic             skid_read;
+  logic             skid_write;
+  logic [1:0][33:0] skid_entry;
+  logic [33:0]      skid_head;
+  logic             skid_room;
+  logic             skid_push;
+  logic [33:0]      skid_word;
+  logic             load;
+  logic             skid_pop;
 
   assign skid_room = skid_count != 2'd2;
   assign load = framer_tx_ready || !framer_tx_valid;
@@ -455,28 +458,36 @@ module line_transmit #(
     end
   end
 
+  assign skid_head = skid_entry[skid_read];
+
   // framer output register, the only load that framer_tx_ready drives
+  // every word goes out whole, so one flop drives all four byte enables
+  logic framer_tx_whole;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       framer_tx_valid <= 1'b0;
       framer_tx_start <= 1'b0;
       framer_tx_end <= 1'b0;
-      framer_tx_byte_enable <= '0;
+      framer_tx_whole <= 1'b0;
     end else if (load) begin
       framer_tx_valid <= skid_count != 2'd0;
-      framer_tx_start <= skid_count != 2'd0 && skid_entry[skid_read][33];
-      framer_tx_end <= skid_count != 2'd0 && skid_entry[skid_read][32];
-      framer_tx_byte_enable <= 4'hF;
+      framer_tx_start <= skid_count != 2'd0 && skid_head[33];
+      framer_tx_end <= skid_count != 2'd0 && skid_head[32];
+      framer_tx_whole <= 1'b1;
     end
   end
 
+  assign framer_tx_byte_enable = {4{framer_tx_whole}};
+
   always_ff @(posedge clk) begin
     if (load) begin
-      framer_tx_data <= skid_entry[skid_read][31:0];
+      framer_tx_data <= skid_head[31:0];
     end
   end
 
   // status
+  assign frames_sent = read_start;
   assign transmit_active = mode == ACTIVE;
   assign far_end_credit = credit;
   assign outstanding_charge = mode == ACTIVE ? outstanding : 10'd0;

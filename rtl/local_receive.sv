@@ -373,20 +373,21 @@ module local_receive #(
 
   // write_ready only pops this two-entry buffer. The frame stage waits on its
   // registered room instead, to keep write_ready off the frame-stage enables.
-  logic [41:0] write_entry;
+  logic [40:0] write_entry;
   logic        write_pop;
   logic        write_block_start;
   logic        write_invalid;
-  logic [2:0]  write_eof_code;
+  logic [1:0]  write_eof_code;
   logic [2:0]  write_sof_code;
-  logic [2:0]  emit_eof_code;
+  logic [1:0]  emit_eof_code;
   logic        emit_invalid;
 
-  assign emit_eof_code = frame_cut ? EOF_NI : {1'b0, decode_eof_code};
+  // the top bit of an EOF code is always zero here, so it is not stored
+  assign emit_eof_code = frame_cut ? EOF_NI[1:0] : decode_eof_code;
   assign emit_invalid = frame_cut || frame_oversize || crc_bad;
 
   pcs_skid_buffer #(
-    .WIDTH(42)
+    .WIDTH(41)
   ) write_buffer (
     .clk,
     .reset,
@@ -401,7 +402,7 @@ module local_receive #(
   assign {write_block_start, write_first, write_last, write_invalid, write_eof_code, write_sof_code, write_data} = write_entry;
   assign write_pop = write_valid && write_ready;
   assign write_keep = 1'b1;
-  assign write_info = {9'd0, write_invalid, write_eof_code, write_sof_code};
+  assign write_info = {9'd0, write_invalid, 1'b0, write_eof_code, write_sof_code};
 
   // frame statistics
 

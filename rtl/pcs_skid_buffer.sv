@@ -11,13 +11,13 @@ module pcs_skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] entries [2];
-  logic             write_pointer;
-  logic             read_pointer;
-  logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic             push;
-  logic             pop;
+  logic [1:0][WIDTH-1:0] entries;
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic [1:0]            count;
+  logic [1:0]            count_next;
+  logic                  push;
+  logic                  pop;
 
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
