@@ -1,7 +1,7 @@
 Integration
 ===========
 
-penola-fcx is hardened as one flat block in ASAP7 and is placed once for each of the eight ports of the extender. The eight instances share nothing. Each instance has separate clocks, resets, register port, scan ports and supply pins, and no signal runs from one instance to another. The block is a strip of about 86 um by 840 um with its long edges north to south. The PCS pins are on the west edge, the framer pins on the east edge, and the register port, clocks, resets and scan ports on the north edge. The south edge has no pins. The chapter Floorplan and clocking gives the outline, the pin regions and the grid.
+penola-fcx is hardened as one flat block in ASAP7 and is placed once for each of the eight ports of the extender. The eight instances share nothing. Each instance has separate clocks, resets, register port, scan ports and supply pins, and no signal runs from one instance to another. The block is a strip of 83.376 um by 813.240 um with its long edges north to south. The PCS pins are on the west edge, the framer pins on the east edge, and the register port, clocks, resets and scan ports on the north edge. The south edge has no pins. The chapter Floorplan and clocking gives the outline, the pin regions and the grid.
 
 Hand-off views
 --------------
@@ -28,6 +28,8 @@ Hand-off views
      - the block's constraints for the modes ``func`` and ``shift``
 
 Signals of the block stay on M2 to M7, and M8 and M9 carry only its grid.
+
+The block has no hardened block inside it, so it is timed in one piece at its own level, and there is no flat timing across a hierarchy to run here. The chip times the block either through its Liberty views or flat, with the netlist and the SPEF.
 
 Supply
 ------

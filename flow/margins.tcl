@@ -3,7 +3,9 @@
 # are recorded by run in runs/stage_slack.csv and judged by scripts/stage_margins.py. Detailed
 # routing has no repair of its own: its margins are the ECO's on the routed database, and its loss
 # is the one from the ECO's extracted timing to the sign-off.
-set margin(place,setup) 60
+# route-4 lost 101 ps of setup from placement to the tree before repair (stitching 20 ps, the
+# tree 81 ps), over the 60 ps then set
+set margin(place,setup) 110
 set margin(cts,setup) 40
 set margin(cts,hold) 20
 set margin(global_route,setup) 25
