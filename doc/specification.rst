@@ -91,7 +91,7 @@ The requirements estimate about 48,000 cells. The first full synthesis (ORFS, AS
      - 38,691
      - 7,978
 
-At 40 descriptors the minimum charge is ceil(768/40) = 20 blocks, so full rate needs frames of 1.25 KB or more. The scan flops (7,978, of which 6 are the reset synchronizers' asynchronous flops and stay out of the chains) go in ``SCAN_CHAINS`` = 21 chains: 20 for the core domain at about 390 flops each and one for the management domain, which leaves 15% headroom under the 450 planned.
+At 40 descriptors the minimum charge is ceil(768/40) = 20 blocks, so full rate needs frames of 1.25 KB or more. The flops (7,978 at the first synthesis and 7,955 at RTL freeze, of which 6 are the reset synchronizers' asynchronous flops and stay out of the chains) go in ``SCAN_CHAINS`` = 21 chains: 20 for the core domain at about 390 flops each and one for the management domain, which leaves 15% headroom under the 450 planned.
 
 Far-end credit
 --------------
@@ -153,3 +153,8 @@ Resets are asserted asynchronously and released through a ``reset_synchronizer``
      - 10 ns on both
 
 In shift only ``scan_mode`` is held, so shift paths, capture paths and the enable net are all timed and repaired for hold. With ``scan_mode`` high the reset synchronizers pass the reset pins straight through, so the resets are controlled from the pins in test. Full scan uses ``SCAN_CHAINS`` chains of at most 500 flops each (450 planned), stitched by location, with one clock domain in each chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5ef7e9c. Its last changes were called for by the sign-off comparison of the netlist with the RTL, which could not pair registers that synthesis had merged, dropped as constant or renumbered in small arrays. They change no behaviour at the ports or registers, and they took the synthesized block from 38,760 to 38,315 cells (7,955 flops). Any later change to rtl/ needs a reason from a report, a review finding or a failing test, which its commit message quotes. The parameters ``DESCRIPTORS`` = 40 and ``SCAN_CHAINS`` = 21 are fixed with it.
