@@ -233,6 +233,12 @@ foreach inst $srams {
     set nearest ""
     set best 1e30
     foreach net $leaves {
+        # a leaf whose registers an earlier macro has taken is passed over
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { incr sinks }
+        }
+        if {$sinks == 0} continue
         lassign [[[$net getFirstOutput] getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best} {
