@@ -16,6 +16,9 @@ proc extract_and_report {stage} {
     write_spef build/eco/$stage.spef
     read_spef -corner ss build/eco/$stage.spef
     read_spef -corner ff build/eco/$stage.spef
+    # The port budgets count from the registers' mean clock arrival, which the SDC finds when it is
+    # read. Read before the extraction, it took a reference 14 ps early on route-4.
+    read_sdc constraints/penola_fcx_flow.sdc
     report_stage_slack "eco $stage"
     report_tns -max
     report_tns -min
