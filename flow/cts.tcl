@@ -266,9 +266,10 @@ foreach inst $srams {
 }
 
 # port budgets from the built tree
+# The SDC finds the registers' mean clock arrival when it is read, so the wires are estimated first.
 set ::clock_tree_built 1
-read_sdc constraints/penola_fcx_flow.sdc
 estimate_parasitics -placement
+read_sdc constraints/penola_fcx_flow.sdc
 report_clock_skew
 
 # branch balance

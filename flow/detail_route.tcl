@@ -32,6 +32,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/route/route.spef
 read_spef -corner ss build/route/route.spef
 read_spef -corner ff build/route/route.spef
+read_sdc constraints/penola_fcx_flow.sdc
 report_stage_slack detail_route
 report_tns -max
 report_tns -min

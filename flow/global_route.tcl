@@ -14,7 +14,10 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/route/congestion.rpt -verbose
 
 # timing before repair
+# The SDC is read again on the global-route parasitics, so that the port budgets count from the
+# mean clock arrival that these wires give.
 estimate_parasitics -global_routing
+read_sdc constraints/penola_fcx_flow.sdc
 report_stage_slack "global_route before repair"
 
 # repair on global-route parasitics
