@@ -66,3 +66,23 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 0
      - 49,121
      - 34,378
+   * - route-3
+     - 483e3d8
+     - global route (stopped at its gate)
+     - -0.074
+     - 
+     - +0.015 (FF)
+     - 0
+     - 
+     - 49,648
+     - 34,413
+   * - route-4
+     - f04f4c3
+     - GDS, views, whole sign-off
+     - -0.008 (sign-off)
+     - -0.085
+     - +0.010 (FF)
+     - 0
+     - 0
+     - 51,941
+     - 34,579

@@ -2,34 +2,38 @@
 
 penola-fcx is one port of a storage-over-WDM extender: a 32GFC buffer-credit spoofing extension port. It terminates the local link from a storage array, returns R_RDY as soon as a frame is buffered, and carries frames over the wavelength against a far-end credit counter kept in 64-byte blocks. Frames from the far end wait in a 48 KB line-receive buffer until the array gives BB_Credit. The block is one flat level, `penola_fcx`, in ASAP7 at a 1.0 GHz core clock, with eight fakeram7_2048x39 SRAM macros.
 
-<img src="runs/route-2.png" alt="routed strip, north at the top" height="400">
+<img src="runs/route-4.png" alt="routed strip, north at the top" height="400">
 
-The picture is the routed strip (run route-2), 83.4 um by 813.2 um, north at the top, layers above M4 hidden: the low slices of the line-receive buffer at the north end, the high slices at the south end, and the local-receive pair at the centre with most of the logic around it.
+The picture is the routed strip of run route-4, 83.4 um by 813.2 um, north at the top, layers above M4 hidden: the low slices of the line-receive buffer at the north end, the high slices at the south end, and the local-receive pair at the centre with most of the logic around it.
 
 ## Status
 
-The RTL, bench, protocol model, constraints and the flow through placement and scan stitching pass CI. The flow now also builds the clock tree, routing, GDS and hand-off views (run route-2, the first routed database, with no DRC marker from the router). The block is **not signed off**: no whole `signoff run` has been made, a first run of its layout and timing groups on route-2 left one hold miss of 5 ps and 21 slew misses (signoff/pending lists every open item with its figure), and the per-layer RC fit and the per-stage margin table are not recorded yet.
+The block is **not signed off**. A clean build (run route-4, commit f04f4c3) reached GDS and the hand-off views, and the whole `signoff run` in modes func and shift at SS, TT and FF gave SIGNOFF FAIL: the checks that failed on their own items are slack (setup 8 ps short on the PCS inputs at SS), electrical (4 slew pins) and rtl (that build has the RTL from before the freeze). Every other check passed, among them gate-level simulation, equivalence, crossings, routing, DRC, LVS, power and IR drop. signoff/pending lists what is open with its figure.
+
+The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze). Coverage (99.4% of lines, 98.3% of branches) and mutants run in CI.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | sign-off setup met in func and shift at SS, TT and FF, worst +0.002 ns | route-2 layout, constraints of the landing |
-| Hold at FF | met | one endpoint misses by 0.005 ns in func and shift | route-2 layout, constraints of the landing |
-| Management clock | 10 ns | met in func at every corner | route-2, 5b36133 |
-| Scan shift | 100 MHz | shift setup met; shift hold as above | route-2 layout, constraints of the landing |
-| Uncertainty | setup 30 ps, hold 8 ps | in the SDC of both modes | |
-| Port budgets | PCS 400 ps, framer 450 ps, register port 4 ns | in the SDC; the sign-off clocks check passes (port registers near the mean arrival) | route-2, 5b36133 |
-| Core clock skew | 80 ps | 64.6 ps at SS, 57.8 ps at FF (scripts/clock_skew.tcl, extracted) | route-2, 5b36133 |
-| SLVT share | at most 32% of cells | 4.4% (scripts/slvt_share.tcl) | route-2, 5b36133 |
-| Outline | strip of about 10:1, 50% start | 83.376 x 813.240 um (9.75:1), 51% placed, 52% routed | place-1, route-2 |
-| Pins | PCS west, framer east, middle half; register port and clocks north | checked by scripts/check_floorplan.tcl | place-1, f2d3d93 |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7; sign-off routing check not finished | route-2, 5b36133 |
-| Static IR drop | 2% per rail | not measured yet | |
-| Scan | full scan, at most 500 flops a chain | 21 chains, at most 396 flops, shift check passes on the stitched database | place-1, f2d3d93 |
-| Throughput | 0.8 words per cycle each way | 0.891 local to line, 0.889 line to local (bench workload) | 57bb2ee |
-| R_RDY latency | at most 6 cycles | 5, or 6 with one ready-low cycle (bench rrdy_latency) | 57bb2ee |
-| Cells | about 48,000 | 38,760 after synthesis at DESCRIPTORS 40, the largest accepted count; 49,121 routed with hold and repair buffers | place-1, route-2 |
-| RC fit (requirement 6) | 3% mean, 10% any path | open | |
-| Stage margins (requirement 7) | three full runs | open, one run so far | |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | sign-off setup -0.008 ns at SS in func, 17 endpoints on the PCS inputs; met in shift and at TT and FF | route-4, f04f4c3 |
+| Hold at FF | met | met in func and shift at every corner, worst +0.010 ns | route-4, f04f4c3 |
+| Management clock | 10 ns | met in both modes at every corner | route-4, f04f4c3 |
+| Scan shift | 100 MHz | met in shift at every corner | route-4, f04f4c3 |
+| Uncertainty | setup 30 ps, hold 8 ps | in the SDC of both modes; the sign-off sdc check passes | route-4, f04f4c3 |
+| Port budgets | PCS 400 ps, framer 450 ps, register port 4 ns | in the SDC from the mean clock arrival; port registers within 18 ps of it (sign-off clocks) | route-4, f04f4c3 |
+| Core clock skew | 80 ps | 57.5 ps at SS, 56.6 ps at FF (scripts/clock_skew.tcl) | route-4, f04f4c3 |
+| SLVT share | at most 32% of cells | 4.2% (scripts/slvt_share.tcl) | route-4, f04f4c3 |
+| Outline | strip of about 10:1, 50% start | 83.376 x 813.240 um (9.75:1, 67,805 um2), 51% placed, 52% routed | route-4, f04f4c3 |
+| Pins | PCS west, framer east, middle half; register port and clocks north | checked by scripts/check_floorplan.tcl | route-4, f04f4c3 |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, no net above M7 (sign-off routing) | route-4, f04f4c3 |
+| Static IR drop | 2% per rail | 1.24% on VDD, 0.73% on VSS, SRAMs at 3.5 mW each (estimate, typical-only SRAM model) | route-4, f04f4c3 |
+| Power | | 67.9 mW on the workload at TT (estimate, typical-only SRAM model) | route-4, f04f4c3 |
+| DRC, LVS | clean | 0 violations outside the rules that stock blocks break; LVS clean | route-4, f04f4c3 |
+| Scan | full scan, at most 500 flops a chain | 21 chains, at most 396 flops, shift check passes on the final database | route-4, f04f4c3 |
+| Throughput | 0.8 words per cycle each way | 0.891 local to line, 0.889 line to local (bench workload) | bench, every landing |
+| R_RDY latency | at most 6 cycles | 5, or 6 with one ready-low cycle (bench rrdy_latency) | bench, every landing |
+| Cells | about 48,000 | 38,315 after synthesis at RTL freeze (38,752 in route-4), 51,941 routed with tree, hold and repair buffers | route-4, f04f4c3 |
+| RC fit (requirement 6) | 3% mean, 10% any path | 1.67% mean, +7.85% worst on the 1,000 worst setup paths of route-2 (scripts/rc_check.tcl) | rc-fit, 4efe154 |
+| Stage margins (requirement 7) | three full runs | two full runs recorded (route-2, route-4), runs/stage_slack.csv | |
 
 ## Use
 
@@ -37,9 +41,11 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/penola_fcx.toml --only lock,design,bench,coverage,mutants,goals`, synthesis and the project's Tcl stages through placement and scan stitching, `signoff run --early` on the stitched database, and the project's own floorplan, four-state reset and scan shift checks. It takes about 10 minutes. `make model` runs the Murphi models of the line protocol (outside CI; it installs the Debian package rumur). `make gds views` continues to the routed database, GDS and hand-off views (about an hour), and `make signoff` runs the whole sign-off and the project's own checks on them.
+It runs `signoff run signoff/penola_fcx.toml --only lock,design,bench,coverage,mutants,goals`, synthesis and the project's Tcl stages through placement and scan stitching, `signoff run --early` on the stitched database, and the project's own floorplan, four-state reset and scan shift checks. It takes about 13 minutes.
 
-Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and rumur for the models.
+`make signoff` builds from the checkout to GDS and the hand-off views (placement, scan stitching, clock tree, global and detailed routing, the ECO on the routed database, fill, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC in build/views/) and then runs the whole sign-off and the project's own checks: clock skew, SLVT share, scan shift through every chain, the four-state reset check, the RC check of requirement 6 (`make rc-check`) and the stage-margin table of requirement 7 (`make stage-margins`). It takes about two and a half hours at eight cores. `make stage-slack RUN=name` adds a finished run's stage slack to runs/stage_slack.csv, and `make rc-fit` fits flow/layer_rc.tcl again to the current build. `make model` runs the Murphi models of the line protocol (outside CI; it installs the Debian package rumur).
+
+Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, python3, and rumur for the models.
 
 ## Layout of the repository
 
@@ -58,9 +64,12 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 
 ## Open items
 
-- The last hold and slew misses of route-2 need the ECO stage on the routed database, which is not written yet, and the sign-off routing, DRC, LVS, power, IR, gate-level, equivalence and crossing checks have not been run on it.
-- The per-layer RC in flow/layer_rc.tcl is the platform's starting set, not yet fitted to OpenRCX extraction of this block, and flow/margins.tcl holds starting values.
-- DESCRIPTORS at 40, the largest accepted value, leaves the synthesized block about 9,300 cells below the 48,000 estimate (doc/specification.rst, Size). The locked limits plan 96,000 cells, which misstates that estimate.
-- Two mutants survive the last mutants run (the check's bar is met): a third pending malformed message in line_receive, and read_valid in the line-receive buffer's word count.
+- Setup at SS misses by 8 ps on the PCS inputs in route-4. Its ECO read the SDC before extraction and took its port-budget reference 14 ps early. All back-end stages now read the SDC after their parasitics, which no full run has used yet.
+- Four pins of route-4 are up to 36 ps over the 320 ps slew limit, on nets that the ECO's rerouting lengthened. The ECO routes the whole block again after any repair, because the detailed router, started on a routed database, routes every net again on top of its old wires.
+- route-4 was built from the RTL before the freeze, so its rtl check fails. The frozen RTL passes it on its synthesized netlist.
+- The per-layer RC in flow/layer_rc.tcl is fitted to route-2 and meets requirement 6 there; no full run has been built with it yet. The margin table of requirement 7 has two full runs of the three it needs.
+- DESCRIPTORS at 40, the largest accepted value, leaves the block about 9,700 cells below the 48,000 estimate after synthesis (doc/specification.rst, Size). The locked limits plan 96,000 cells, which misstates that estimate.
+- Two mutants survive, and neither can be caught: an abc pdr proof on a copy of each module shows that the line-receive malformed-message queue never exceeds 3 and that the line-receive buffer never sees read_ready without read_valid, which are the only states in which they differ. The proofs are not kept in the repository.
 - The Murphi message model was cut to two runs to stay within five minutes; doc/line_protocol.rst says what it leaves out.
 - The scan shift and four-state checks use a plain model of the macro in tests/cases, because the bench's macro model needs a package that Icarus cannot read.
+- Power and IR drop rest on the macro's typical-only view and the stated 3.5 mW per macro, so they are estimates.
