@@ -122,3 +122,12 @@ The remaining spread comes from a few long wires that the guides do not follow c
 The check fails as it should on bad inputs. The platform file fails on one path, and the 1.10 trial fails on one path. A missing database, a SPEF older than the routed database, and a SPEF cut short (44,724 of 49,433 drivers left without parasitics) each stop the check with an error.
 
 Not checked: the fitted file has not yet been through a full flow run, so its effect on placement, repair, the clock tree and global routing is not measured. ``build/route/global.odb`` of route-2 was repaired with the platform values, and the check must be run again on the next route. The global routes put 67% of the clock length on M2 and M3, under the clock's own minimum layer (M4), and the clock wire now takes the clock nets' own fit instead of M5. The check covers SS only and reads coupling capacitance as grounded, as ``read_spef`` does by default.
+
+The check was then run with the fitted file on route-4, a later clean build that had been placed and routed with the platform values and was not used in the fit (``make rc-check`` with its databases)::
+
+    rc check: 1000 paths compared, 0 not found again in the estimate
+    rc check: path delay error mean 2.63% (signed -1.84%), worst +8.27%, 0 paths over 10%
+    rc check: arrival error mean 1.61% (signed -1.40%), worst -4.10%
+    rc check: PASS
+
+Route-5 is the first build that places, builds the tree and routes with the fitted file. Its tree stage estimated the mean register clock arrival at SS at 880 ps, against 701 ps in route-4 with the clock wires on M5, because the clock wire now takes the clock nets' own fit.

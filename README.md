@@ -32,7 +32,7 @@ The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze). Coverag
 | Throughput | 0.8 words per cycle each way | 0.891 local to line, 0.889 line to local (bench workload) | bench, every landing |
 | R_RDY latency | at most 6 cycles | 5, or 6 with one ready-low cycle (bench rrdy_latency) | bench, every landing |
 | Cells | about 48,000 | 38,315 after synthesis at RTL freeze (38,752 in route-4), 51,941 routed with tree, hold and repair buffers | route-4, f04f4c3 |
-| RC fit (requirement 6) | 3% mean, 10% any path | 1.67% mean, +7.85% worst on the 1,000 worst setup paths of route-2 (scripts/rc_check.tcl) | rc-fit, 4efe154 |
+| RC fit (requirement 6) | 3% mean, 10% any path | on the 1,000 worst setup paths (scripts/rc_check.tcl): 1.67% mean, +7.85% worst on route-2, from which it is fitted, and 2.63%, +8.27% on route-4 | rc-fit, 4efe154 |
 | Stage margins (requirement 7) | three full runs | two full runs recorded (route-2, route-4), runs/stage_slack.csv | |
 
 ## Use
