@@ -86,3 +86,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 0
      - 51,941
      - 34,579
+   * - route-6
+     - 539c881
+     - global route (target)
+     - +0.004
+     - 
+     - +0.024 (FF)
+     - 0
+     - 
+     - 54,387
+     - 34,890
