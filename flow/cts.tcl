@@ -378,11 +378,12 @@ report_stage_slack "cts before repair"
 
 # repair after the tree
 repair_design -slew_margin $margin(cts,slew) -cap_margin $margin(cts,slew)
-repair_timing -setup -setup_margin $margin(cts,setup) -repair_tns 100
+repair_timing -setup -setup_margin $margin(cts,setup) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $margin(cts,hold)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+check_clock_pins "cts"
 write_db build/cts/cts.odb
 
 # reports

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $margin(detail_route,slew) -cap_margin $margin(detail_route,slew)
 repair_timing -hold -hold_margin $margin(detail_route,hold)
-repair_timing -setup -setup_margin $margin(detail_route,setup)
+repair_timing -setup -setup_margin $margin(detail_route,setup) -skip_gate_cloning
 
 # Only new and changed cells may move, so the rest of the routing stays as it is.
 set locked {}
@@ -99,6 +99,7 @@ puts "eco detailed route: $markers violations"
 if {![design_is_routed]} {
     error "eco: nets left unrouted"
 }
+check_clock_pins "eco"
 write_db build/eco/eco.odb
 
 # timing after the edits

@@ -22,7 +22,7 @@ report_stage_slack "global_route before repair"
 
 # repair on global-route parasitics
 repair_design -slew_margin $margin(global_route,slew) -cap_margin $margin(global_route,slew)
-repair_timing -setup -setup_margin $margin(global_route,setup) -repair_tns 100
+repair_timing -setup -setup_margin $margin(global_route,setup) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $margin(global_route,hold)
 global_route -start_incremental
 detailed_placement
@@ -62,4 +62,5 @@ if {[llength $failed]} {
     write_db build/route/global_failed.odb
     error "global route: timing too far off for detailed routing: [join $failed {, }]"
 }
+check_clock_pins "global route"
 write_db build/route/global.odb

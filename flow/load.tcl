@@ -46,3 +46,18 @@ proc report_stage_slack {stage {corners {ss ff}}} {
         }
     }
 }
+
+# Repair can clone a clock gate without connecting the copy's clock pin, which leaves its registers
+# unclocked with no timing report to show it, so the stages stop on any open clock pin.
+proc check_clock_pins {stage} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pin [$inst findITerm CLK]
+        if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
+            lappend open [$inst getName]
+        }
+    }
+    if {[llength $open]} {
+        error "$stage: [llength $open] clock pins are open: [lrange $open 0 4]"
+    }
+}

@@ -24,7 +24,9 @@ write_db build/place/repaired.odb
 # timing repair
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $margin(place,setup) -repair_tns 100
+# Gate cloning is off in every stage. At the tree stage of route-5 it cloned the register bridge's
+# clock gate and left the copy's clock pin open, so 23 registers lost their clock.
+repair_timing -setup -setup_margin $margin(place,setup) -repair_tns 100 -skip_gate_cloning
 write_db build/place/timed.odb
 
 # slvt cap
