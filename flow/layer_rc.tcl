@@ -33,6 +33,7 @@ set_layer_rc -via V8 -resistance 6.300E-03
 
 # estimate wires
 set_wire_rc -signal -resistance 3.66993E-02 -capacitance 1.49397E-01
-# Clock wires take the clock nets' own fit. The leaf nets run on M2 and M3, which hold 67% of
-# the clock length, so no single upper layer stands for the tree.
-set_wire_rc -clock -resistance 4.08705E-02 -capacitance 1.35980E-01
+# Clock wires take M5. The clock nets' own fit gave a mean register arrival at SS of 880 ps at
+# the tree stage of route-5 against 782 ps extracted, while M5 gave 701 ps against 727 in
+# route-4, so the fit is left out.
+set_wire_rc -clock -layer M5

@@ -11,7 +11,8 @@ set margin(cts,hold) 20
 set margin(global_route,setup) 25
 # route-2 lost 20.5 ps of FF hold from global to detailed routing, over the 15 ps then set
 set margin(global_route,hold) 25
-set margin(detail_route,setup) 10
+# route-4 lost 13.8 ps of setup from the ECO's timing to the sign-off, over the 10 ps then set
+set margin(detail_route,setup) 15
 set margin(detail_route,hold) 8
 
 # slew and capacitance margins of repair_design, in percent
