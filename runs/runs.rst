@@ -96,3 +96,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 
      - 54,387
      - 34,890
+   * - route-5
+     - 4cf7203
+     - GDS, views, whole sign-off (cloned clock gate)
+     - -0.025 (sign-off)
+     - -0.148
+     - +0.001 (FF)
+     - 0
+     - 0
+     - 54,451
+     - 34,893
