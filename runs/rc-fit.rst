@@ -131,3 +131,10 @@ The check was then run with the fitted file on route-4, a later clean build that
     rc check: PASS
 
 Route-5 is the first build that places, builds the tree and routes with the fitted file. Its tree stage estimated the mean register clock arrival at SS at 880 ps, against 701 ps in route-4 with the clock wires on M5, because the clock wire now takes the clock nets' own fit.
+
+On route-5, the first build placed and routed with the fitted file, the check fails on three paths::
+
+    rc check: path delay error mean 2.60% (signed -0.55%), worst -10.78%, 3 paths over 10%
+    rc check: FAIL: 3 paths over 10%, worst -10.78%
+
+Two run from ``u_local_buffer.head_slot[1]`` through the descriptor select into the head descriptor's length and info registers (-10.8% and -10.1%, both with more than 88 ps of slack), and one from the core reset synchronizer to a descriptor clock gate's enable (+10.2%). The mean stays within 3%. The fit is not redone in this record.

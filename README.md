@@ -34,7 +34,7 @@ The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze). Coverag
 | Throughput | 0.8 words per cycle each way | 0.891 local to line, 0.889 line to local (bench workload) | bench, every landing |
 | R_RDY latency | at most 6 cycles | 5, or 6 with one ready-low cycle (bench rrdy_latency) | bench, every landing |
 | Cells | about 48,000 | 38,315 after synthesis at RTL freeze (38,752 in route-4), 51,941 routed with tree, hold and repair buffers | route-4, f04f4c3 |
-| RC fit (requirement 6) | 3% mean, 10% any path | on the 1,000 worst setup paths (scripts/rc_check.tcl): 1.67% mean, +7.85% worst on route-2, from which it is fitted, and 2.63%, +8.27% on route-4 | rc-fit, 4efe154 |
+| RC fit (requirement 6) | 3% mean, 10% any path | on the 1,000 worst setup paths (scripts/rc_check.tcl): 1.67% mean, +7.85% worst on route-2, from which it is fitted, and 2.63%, +8.27% on route-4; on route-5, built with it, 2.60% mean but 3 paths over 10% (worst -10.78%) | rc-fit, 4efe154; route-5 |
 | Stage margins (requirement 7) | three full runs | route-2, route-4, route-5 recorded; placement setup not covered (loss 151 ps against 110 ps) | runs/stage_slack.csv |
 
 ## Use
@@ -70,7 +70,7 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 - Setup at SS misses by 8 ps on the PCS inputs in route-4. Its ECO read the SDC before extraction and took its port-budget reference 14 ps early. All back-end stages now read the SDC after their parasitics, which no full run has used yet.
 - Four pins of route-4 are up to 36 ps over the 320 ps slew limit, on nets that the ECO's rerouting lengthened. The ECO routes the whole block again after any repair, because the detailed router, started on a routed database, routes every net again on top of its old wires.
 - route-4 was built from the RTL before the freeze, so its rtl check fails. On route-5, built from the frozen RTL, every register pairs and the check fails only on the 23 unclocked registers.
-- The per-layer RC in flow/layer_rc.tcl is fitted to route-2 and meets requirement 6 there and on route-4. Route-5, built with it, ended 25 ps short of setup at SS inside the line-receive buffer. Its clock wires, which took the clock nets' own fit, estimated the mean clock arrival 98 ps above extraction, so they are back on M5. The margin table of requirement 7 (runs/stage_slack.csv) has three full runs, route-2, route-4 and route-5. Every margin but placement setup covers its loss; placement setup (110 ps) has losses from two runs, 101 ps and 151 ps.
+- The per-layer RC in flow/layer_rc.tcl is fitted to route-2 and meets requirement 6 there and on route-4, but not on route-5, the first build made with it (3 of 1,000 paths over 10%, worst -10.78%). Route-5 ended 25 ps short of setup at SS inside the line-receive buffer. Its clock wires, which took the clock nets' own fit, estimated the mean clock arrival 98 ps above extraction, so they are back on M5. The margin table of requirement 7 (runs/stage_slack.csv) has three full runs, route-2, route-4 and route-5. Every margin but placement setup covers its loss; placement setup (110 ps) has losses from two runs, 101 ps and 151 ps.
 - DESCRIPTORS at 40, the largest accepted value, leaves the block about 9,700 cells below the 48,000 estimate after synthesis (doc/specification.rst, Size). The locked limits plan 96,000 cells, which misstates that estimate.
 - Two mutants survive, and neither can be caught: an abc pdr proof on a copy of each module shows that the line-receive malformed-message queue never exceeds 3 and that the line-receive buffer never sees read_ready without read_valid, which are the only states in which they differ. The proofs are not kept in the repository.
 - The Murphi message model was cut to two runs to stay within five minutes; doc/line_protocol.rst says what it leaves out.
