@@ -8,7 +8,7 @@ The picture is the routed strip of run route-4, 83.4 um by 813.2 um, north at th
 
 ## Status
 
-The block is **not signed off**. A clean build (run route-4, commit f04f4c3) reached GDS and the hand-off views, and the whole `signoff run` in modes func and shift at SS, TT and FF gave SIGNOFF FAIL: the checks that failed on their own items are slack (setup 8 ps short on the PCS inputs at SS), electrical (4 slew pins) and rtl (that build has the RTL from before the freeze). Every other check passed, among them gate-level simulation, equivalence, crossings, routing, DRC, LVS, power and IR drop. signoff/pending lists what is open with its figure.
+The block is **not signed off**. A clean build (run route-4, commit f04f4c3) reached GDS and the hand-off views, and the whole `signoff run` in modes func and shift at SS, TT and FF gave SIGNOFF FAIL: the checks that failed on their own items are slack (setup 8 ps short on the PCS inputs at SS), electrical (4 slew pins), rtl (that build has the RTL from before the freeze) and record (no runs/signoff.csv yet). Every other check passed, among them gate-level simulation, equivalence, crossings, routing, DRC, LVS, power and IR drop. signoff/pending lists what is open with its figure.
 
 A second clean build (run route-5, commit 4cf7203), the first of the frozen RTL and of the fitted per-layer RC, also reached GDS, but its sign-off found 23 registers of the register bridge without a clock: repair at the tree stage had cloned a clock gate and left the copy's clock pin open. Gate cloning is now off and the back-end stages stop on an open clock pin, which no full run has used yet. route-4 therefore stays the reference for the figures below.
 
