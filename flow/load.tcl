@@ -52,9 +52,12 @@ proc report_stage_slack {stage {corners {ss ff}}} {
 proc check_clock_pins {stage} {
     set open {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set pin [$inst findITerm CLK]
-        if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
-            lappend open [$inst getName]
+        # CLK on flops and clock gates, clk on the macros, which the tree stage reconnects itself
+        foreach name {CLK clk} {
+            set pin [$inst findITerm $name]
+            if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
+                lappend open [$inst getName]
+            }
         }
     }
     if {[llength $open]} {

@@ -125,7 +125,6 @@ def fit_nets(args):
     coefficients = least_squares(rows, targets, weights)
     resistance_r2 = determination(rows, targets, coefficients)
 
-    clock_length = {layer: sum(net["length"][layer] for net in nets["clock"]) for layer in signal_layers}
     fit = {
         "run": args.run,
         "nets": len(signal),
@@ -136,8 +135,6 @@ def fit_nets(args):
         "layers": {layer: [coefficients[i], layer_capacitance[i]] for i, layer in enumerate(signal_layers)},
         "cuts": dict(zip(fitted_cuts, coefficients[len(signal_layers):])),
         "signal_wire": wire_fit(signal, capacitance, resistance),
-        "clock_wire": wire_fit(nets["clock"], capacitance, resistance),
-        "clock_low_share": (clock_length["M2"] + clock_length["M3"]) / sum(clock_length.values()),
     }
     negative = [name for name, values in fit["layers"].items() if min(values) <= 0.0]
     negative += [name for name, value in fit["cuts"].items() if value <= 0.0]
