@@ -4,6 +4,13 @@ create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
 source [file join [file dirname [info script]] penola_fcx_common.sdc]
 source [file join [file dirname [info script]] penola_fcx_crossings.sdc]
 
+# fanout
+# Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the
+# global route's cuts. Extracted, their loads reached 400 to 515 ps of slew at SS (route-8,
+# route-11), about twice the estimate, and such nets carry the RC check's worst paths. Repair
+# splits every net above 16 loads.
+set_max_fanout 16 [current_design]
+
 # test ports
 # Placement and repair run in one session with the functional clocks. scan_mode and scan_enable
 # are left free, so the shift paths, the enable net and the test mux in front of each reset are

@@ -306,6 +306,9 @@ foreach inst [$block getInsts] {
     puts "clock gate [$inst getName]: clock pin joined to [$net getName]"
 }
 
+# leaf buffers to their registers, ahead of the balance, so that it measures their real wires
+puts "clock leaf buffers moved to their registers: [move_clock_leaves]"
+
 # Walk a clock net down through buffers and return its register clock pins, the nets that drive
 # them and the clock gates met on the way.
 proc clock_subtree {net} {

@@ -43,39 +43,12 @@ global_route -start_incremental
 repair_design -slew_margin $margin(detail_route,slew) -cap_margin $margin(detail_route,slew) \
     -max_wire_length 140
 repair_timing -hold -hold_margin $margin(detail_route,hold)
-repair_timing -setup -setup_margin $margin(detail_route,setup) -skip_gate_cloning
+# Buffer removal took the port buffer off scan_in[20] in route-11, which the sign-off rejects.
+repair_timing -setup -setup_margin $margin(detail_route,setup) -skip_gate_cloning -skip_buffer_removal
 
 # clock leaves far from their registers
-# The tree builder put the last buffers of the port taps on the centre line, up to 95 um from
-# registers at the west and east edges, and their clock pins reached 77 ps of slew at TT against
-# 60 ps in route-8. Such a buffer moves to the centre of its registers. The tree stage's own
-# buffers (clock_*) keep their places.
-set moved_leaves 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver NULL
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    if {$driver eq "NULL" || [llength $xs] < 2 || [string match clock_* [$driver getName]]} continue
-    if {[$driver findITerm A] eq "NULL"} continue
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    lassign [$driver getLocation] old_x old_y
-    if {abs($x - $old_x) + abs($y - $old_y) <= 15 * [$block getDefUnits]} continue
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    incr moved_leaves
-}
-puts "eco: $moved_leaves clock leaf buffers moved to their registers"
+# The tree stage moves them already. This finds any that repair or the router's legalizing left.
+puts "eco: [move_clock_leaves] clock leaf buffers moved to their registers"
 
 # Only new and changed cells may move, so the rest of the routing stays as it is.
 set locked {}

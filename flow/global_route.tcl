@@ -21,7 +21,10 @@ read_sdc constraints/penola_fcx_flow.sdc
 report_stage_slack "global_route before repair"
 
 # repair on global-route parasitics
-repair_design -slew_margin $margin(global_route,slew) -cap_margin $margin(global_route,slew)
+# Wires are split at 140 um. Route-8 kept 170 um and 152 um hops behind single buffers, whose
+# extracted slew reached 396 ps at SS against the 320 ps limit.
+repair_design -slew_margin $margin(global_route,slew) -cap_margin $margin(global_route,slew) \
+    -max_wire_length 140
 repair_timing -setup -setup_margin $margin(global_route,setup) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $margin(global_route,hold)
 global_route -start_incremental

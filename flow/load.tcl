@@ -69,3 +69,38 @@ proc check_clock_pins {stage} {
         error "$stage: [llength $open] clock pins are open: [lrange $open 0 4]"
     }
 }
+
+# The tree builder puts the last buffers of a branch on the line of its parent, up to 95 um from
+# registers at the west and east edges (route-8), where their clock pins reached 77 ps of slew at
+# TT and their arrival parted from the estimate by up to 70 ps (route-11). A leaf buffer more
+# than 15 um from the centre of its registers moves there. The tree stage's own buffers (clock_*)
+# keep their places.
+proc move_clock_leaves {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver NULL
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {$driver eq "NULL" || [llength $xs] < 2 || [string match clock_* [$driver getName]]} continue
+        if {[$driver findITerm A] eq "NULL"} continue
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        lassign [$driver getLocation] old_x old_y
+        if {abs($x - $old_x) + abs($y - $old_y) <= 15 * [$block getDefUnits]} continue
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
