@@ -520,8 +520,10 @@ proc mean_arrival {registers} {
 
 # heads: a tap input with its registers, or a gate tap input with its gates
 # A port head aims at the target less the lead, which stays inside the 30 ps ahead of the mean
-# that the floorplan chapter allows input port registers.
-set port_lead 25.0
+# that the floorplan chapter allows input port registers. Aimed 25 ps ahead, route-12's port
+# registers came out between 44.8 ps ahead and 9.9 ps after the mean once extracted, so the lead
+# of 15 ps centres that spread on the mean less about 7 ps.
+set port_lead 15.0
 set heads {}
 foreach inst $register_taps {
     lappend heads [list [$inst findITerm A] [lindex [clock_subtree [[$inst findITerm Y] getNet]] 0] 0.0]

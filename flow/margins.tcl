@@ -10,9 +10,9 @@
 set margin(place,setup) 155
 set margin(cts,setup) 40
 set margin(cts,hold) 20
-set margin(global_route,setup) 25
-# route-2 lost 20.5 ps of FF hold from global to detailed routing, over the 15 ps then set
-set margin(global_route,hold) 25
+# Global to detailed routing lost 26.6 ps of setup in route-12, and 28.1 ps of FF hold in route-8.
+set margin(global_route,setup) 30
+set margin(global_route,hold) 30
 # route-4 lost 13.8 ps of setup from the ECO's timing to the sign-off, over the 10 ps then set
 set margin(detail_route,setup) 15
 set margin(detail_route,hold) 8

@@ -132,11 +132,18 @@ def read_margins(path):
     return margins
 
 
-def check(csv_path, margins_path):
+def check(csv_path, margins_path, runs):
     # Only full runs count, that is runs that reached the sign-off.
     recorded = read_rows(csv_path)
+    missing = [run for run in runs if run not in [row["run"] for row in recorded]]
+    if missing:
+        fail(f"{csv_path} has no row for {', '.join(missing)}")
     rows = [row for row in recorded if row.get("signoff_setup") and row.get("signoff_hold")]
-    print(f"stage margins: {len(rows)} full runs of {len(recorded)} recorded")
+    if runs:
+        rows = [row for row in rows if row["run"] in runs]
+        if len(rows) < len(runs):
+            fail("a listed run did not reach the sign-off")
+    print(f"stage margins: {len(rows)} full runs of {len(recorded)} recorded: {' '.join(row['run'] for row in rows)}")
     margins = read_margins(margins_path)
     failed = []
     print(f"{'stage':<14}{'check':<7}{'margin':>8}{'worst loss':>12}  losses by run (ps)")
@@ -163,10 +170,10 @@ def check(csv_path, margins_path):
 def main():
     if len(sys.argv) == 6 and sys.argv[1] == "collect":
         collect(*sys.argv[2:])
-    elif len(sys.argv) == 4 and sys.argv[1] == "check":
-        check(*sys.argv[2:])
+    elif len(sys.argv) >= 4 and sys.argv[1] == "check":
+        check(sys.argv[2], sys.argv[3], sys.argv[4:])
     else:
-        fail("usage: stage_margins.py collect RUN COMMIT BUILD REPORT | check CSV MARGINS")
+        fail("usage: stage_margins.py collect RUN COMMIT BUILD REPORT | check CSV MARGINS [RUN ...]")
 
 
 if __name__ == "__main__":
