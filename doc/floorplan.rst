@@ -222,7 +222,7 @@ Clocks
 
 ``core_clk`` enters at the centre of the north edge and runs down a placed trunk on the centre line of the strip to a root at the middle. The tree fans out from the root, so both macro rows are the same distance from it to within the 12 um of the north band (the macro clock pins are 242 um north and 254 um south of the root).
 
-Below the root a binary spine is folded onto the centre line, so every leaf of the spine has the same wire and buffers from the root. Its leaves are about 100 um apart along the strip. Each leaf drives a register tap for the registers of its band and, where they fall in the band, a port tap for the registers behind the PCS and framer inputs and a gate tap for the clock gates. The tree builder builds the tree under each tap net and each clock-gate output. Taps and gates that come out early get delay stages at their head, until every branch arrives with the latest one. Port branches aim 25 ps ahead of that target at SS (see Port budgets). The stock tree builder, run from the root alone, balanced the gated branches against the registers only coarsely and left 138 ps of skew at the clock tree stage, which the spine brought to 61 ps at SS and 43 ps at FF (with estimated parasitics, on the stitched design of the landing).
+Below the root a binary spine is folded onto the centre line, so every leaf of the spine has the same wire and buffers from the root. Its leaves are about 100 um apart along the strip. Each leaf drives a register tap for the registers of its band and, where they fall in the band, a port tap for the registers behind the PCS and framer inputs and a gate tap for the clock gates. The tree builder builds the tree under each tap net and each clock-gate output. Taps and gates that come out early get delay stages at their head, until every branch arrives with the latest one. Port branches aim 15 ps ahead of that target at SS (see Port budgets). The tree builder places the last buffers of a branch on the line of its parent, which left the leaf buffers of port taps on the centre line up to 95 um from registers at the west and east edges (route-8). Their clock pins then reached 77 ps of slew at TT, and their extracted arrival came out up to 70 ps earlier than the estimate that the balance had used (route-11). Before the balance, a leaf buffer more than 15 um from the centre of its registers is therefore moved there (25 buffers in route-12), and the ECO repeats the move for any buffer that repair has left far away. The stock tree builder, run from the root alone, balanced the gated branches against the registers only coarsely and left 138 ps of skew at the clock tree stage, which the spine brought to 61 ps at SS and 43 ps at FF (with estimated parasitics, on the stitched design of the landing).
 
 The centre line crosses bank 1 of the north row for 166.6 um, where no buffer can be placed. The trunk crosses that macro in one span on M7, which costs about 26 ps of wire and reaches the next buffer with a slew of about 82 ps at the typical corner when driven by a BUFx12f. On M5 the same span would reach about 138 ps.
 
@@ -249,6 +249,8 @@ Signal layers
 -------------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M1 carries only the rails, and M8 and M9 only the grid. M3, M5 and M7 run along the strip and carry the long hops between the ends and the middle, while M2, M4 and M6 cross it.
+
+Repair holds every signal net to 16 loads and splits wires at 140 um from global routing on. Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes, and once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit, about twice the estimate (route-8, route-11). They also carried the worst paths of the RC check. With the fanout limit, 11 pins were over the slew limit before the ECO of route-12 (53 in route-11), and the RC check's worst path came to -9.80%.
 
 Timing budgets
 --------------
@@ -331,6 +333,6 @@ The paths were timed with OpenSTA on the kit's Liberty. The macro and wire rows 
 
 An output has 1000 - 400 - 30 = 570 ps on the PCS side and 1000 - 450 - 30 = 520 ps on the framer side for the clock's arrival difference, the clock to Q and the output buffer. The register port runs on the 10,000 ps management clock with 4,000 ps outside, so its paths have more than 5,000 ps of slack and are not listed.
 
-The port budgets count from the mean arrival of their clock at the registers (``at_mean_arrival`` in the constraints). The timer gives a port path no reconvergence credit between the reference register and the port register, so besides the offset of the port register from the mean, the 5% derates on both whole clock latencies stay in the path: an input at FF asks for about a tenth of the latency (50 ps at 500 ps) of hold delay beyond the offset and the 8 ps of hold uncertainty, and a lower insertion delay lowers it. The offset is held within 30 ps, which the rows above include, against the sign-off check's bar of 5% of the period (50 ps at 1 GHz). A port register clocked early loses that much on its inputs and one clocked late loses it on its outputs. Without the derates an input would reach a register clocked at the mean 9.5 ps after its hold requirement at FF (minimum input delay 0, 8 ps hold uncertainty). With them, the PCS data inputs of route-5 would miss hold by 80 to 93 ps without their buffers and carry 8 to 12 hold buffers each (estimate from the final database with the buffers' own delay taken out). An output register clocked 30 ps ahead of the mean still holds its output 12 ps beyond the hold requirement at FF. Port registers are clocked between 30 ps ahead of the mean and about 10 ps after it. The registers behind the inputs have taps of their own, balanced 25 ps ahead of the other branches at SS, which takes that much hold delay off each input path.
+The port budgets count from the mean arrival of their clock at the registers (``at_mean_arrival`` in the constraints). The timer gives a port path no reconvergence credit between the reference register and the port register, so besides the offset of the port register from the mean, the 5% derates on both whole clock latencies stay in the path: an input at FF asks for about a tenth of the latency (50 ps at 500 ps) of hold delay beyond the offset and the 8 ps of hold uncertainty, and a lower insertion delay lowers it. The offset is held within 30 ps, which the rows above include, against the sign-off check's bar of 5% of the period (50 ps at 1 GHz). A port register clocked early loses that much on its inputs and one clocked late loses it on its outputs. Without the derates an input would reach a register clocked at the mean 9.5 ps after its hold requirement at FF (minimum input delay 0, 8 ps hold uncertainty). With them, the PCS data inputs of route-5 would miss hold by 80 to 93 ps without their buffers and carry 8 to 12 hold buffers each (estimate from the final database with the buffers' own delay taken out). An output register clocked 30 ps ahead of the mean still holds its output 12 ps beyond the hold requirement at FF. Port registers are clocked between 30 ps ahead of the mean and about 10 ps after it. The registers behind the inputs have taps of their own, balanced 15 ps ahead of the other branches at SS, which takes that much hold delay off each input path. Aimed 25 ps ahead, the port registers of route-12 came out between 44.8 ps ahead of the mean and 9.9 ps after it once extracted, close to the check's 50 ps at the early end and 20 ps short of their setup on the ready inputs, so the lead was cut to 15 ps.
 
 All paths close at SS in LVT with at least 330 ps to spare, which also covers a launch-to-capture skew of up to 80 ps. The macro read takes about 360 ps and the 400 um hop to the middle about 350 ps, less than the logic rows. The decoder and the credit check are the tightest paths, at about 640 and 670 ps. Mapped without the 600 ps push they land at about 750 and 780 ps and still close. With SLVT allowed they reach about 480 and 500 ps from clock to register, and the SLVT share is best spent on them. The ports keep 367 ps or more at a 30 ps offset. They are bounded by the offset rule and by input hold rather than by setup.

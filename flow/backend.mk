@@ -34,7 +34,7 @@ build/route/global.odb: build/route/global_inputs.md5
 	$(OPENROAD) -log build/route/global.log flow/global_route.tcl
 
 # detailed route
-build/route/detail_inputs.md5: build/route/global.odb flow/load.tcl flow/detail_route.tcl FORCE
+build/route/detail_inputs.md5: build/route/global.odb flow/load.tcl flow/detail_route.tcl flow/kit_vias.tcl FORCE
 	$(call stamp)
 
 # Detailed routing is most of the run, so it gets eight threads, pinned like the other stages.
@@ -43,7 +43,7 @@ build/route/route.odb: build/route/detail_inputs.md5
 
 # ECO on the routed database: slew, hold and setup repair on extracted parasitics, then the
 # changed nets are routed again
-build/eco/inputs.md5: build/route/route.odb flow/load.tcl flow/eco.tcl flow/layer_rc.tcl \
+build/eco/inputs.md5: build/route/route.odb flow/load.tcl flow/eco.tcl flow/kit_vias.tcl flow/layer_rc.tcl \
 		flow/margins.tcl $(FLOW_SDC) FORCE
 	$(call stamp)
 
@@ -83,7 +83,7 @@ build/final/final.gds: build/final/final.def build/final/klayout.lyt
 	mv $(@:.gds=_partial.gds) $@
 
 # hand-off views, one session a corner
-build/views/penola_fcx_%.lib build/views/penola_fcx_%.spef &: build/final/final.odb flow/views.tcl $(VIEW_SDC)
+build/views/penola_fcx_%.lib build/views/penola_fcx_%.spef &: build/final/final.odb flow/views.tcl flow/kit_vias.tcl $(VIEW_SDC)
 	@mkdir -p build/views
 	VIEW_CORNER=$* $(OPENROAD) -log build/views/views_$*.log flow/views.tcl
 

@@ -27,6 +27,7 @@ if {![design_is_routed]} {
 write_db build/route/route.odb
 
 # timing on extracted parasitics
+source flow/kit_vias.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/route/route.spef

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 proc extract_and_report {stage} {
+    source flow/kit_vias.tcl
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef build/eco/$stage.spef
     read_spef -corner ss build/eco/$stage.spef

@@ -23,6 +23,7 @@ set ::clock_tree_built 1
 read_sdc build/views/model_sdc/penola_fcx_func.sdc
 
 # parasitics
+source flow/kit_vias.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/views/penola_fcx_$corner.spef
