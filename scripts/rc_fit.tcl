@@ -20,41 +20,8 @@ if {![grt::have_routes]} {
     error "rc fit: $global_db holds no global routes"
 }
 
-# mean core clock arrival at the register clock pins
-proc mean_clock_arrival {} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || abs($arrival) > 1e20} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    if {$count < 1000} {
-        error "rc fit: $count core_clk register clock pins with an arrival"
-    }
-    return [expr {$sum / $count}]
-}
-
-# The tree stage sees the clock wires through the placement estimate, so the arrival is taken there
-# at a reference clock wire (kohm/um, fF/um) and 1.2 times it. It is taken before the extraction is
-# read, because after it the placement estimate came out 20 to 60 ps later on route-4.
-set clock_reference {0.0186 0.155}
-set clock_file [file join [file dirname $table_file] clock.csv]
-file mkdir [file dirname $clock_file]
-set clock_table [open $clock_file w]
-puts $clock_table "scale,resistance,capacitance,arrival"
-foreach scale {1.0 1.2} {
-    set_wire_rc -clock -resistance [expr {$scale * [lindex $clock_reference 0]}] \
-        -capacitance [expr {$scale * [lindex $clock_reference 1]}]
-    estimate_parasitics -placement
-    puts $clock_table [join [list $scale {*}$clock_reference [format %.2f [mean_clock_arrival]]] ,]
-}
-
 # nets of the worst setup paths on extracted parasitics
 read_spef $spef
-puts $clock_table [join [list extracted {*}$clock_reference [format %.2f [mean_clock_arrival]]] ,]
-close $clock_table
 set path_pins {}
 set found [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
 foreach path_end [lrange $found 0 999] {
