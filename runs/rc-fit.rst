@@ -1,231 +1,198 @@
-Run rc-fit: per-layer RC fitted to extraction of route-4 and route-5
-=====================================================================
+Run rc-fit: per-layer RC fitted to extraction of route-2
+========================================================
 
-The per-layer RC in ``flow/layer_rc.tcl`` is fitted to two builds at once. Route-4 (commit f04f4c3) was placed and routed with the platform values, and route-5 was the first build made with the earlier fit to route-2. Each build gave its global-routed database (``route/global.odb``) and the OpenRCX extraction of its detailed route (``route/route.spef``). Every figure below is at SS with the flow constraints. The fit was made with::
+The per-layer RC in ``flow/layer_rc.tcl`` was fitted to the route-2 database (commit 5b36133). The global-routed database ``build/route/global.odb`` gave the global-route guides, and ``build/route/route.spef``, the OpenRCX extraction of ``build/route/route.odb`` written by the detailed-route stage, gave the extracted parasitics. Both were copied to ``build/rcfit/`` and read from there with ``make -f flow/rc.mk rc-fit`` and then ``rc-check``, the copies being passed in ``RC_GLOBAL_DB``, ``RC_ROUTED_DB`` and ``RC_SPEF``. Every figure below is at SS with the flow constraints.
 
-    make -j14 rc-fit RC_FIT_BUILDS="route-4=<route-4 build> route-5=<route-5 build>"
+The fit has two steps. First, each layer's length in the estimate is measured net by net with a unit capacitance on that layer alone, so the fit uses exactly the lengths that ``estimate_parasitics -global_routing`` sees. The extracted total capacitance and resistance of 48,209 signal nets are then fitted by least squares to those lengths and to the V1 and V2 counts. The 2,898 nets of the 1,000 worst setup paths weigh as much as all other nets together. M1 has no length in the estimate (0.007 um over the whole block), so it keeps the platform's figures. V3 and above are too few to fit (8,000 of 260,000 cuts) and keep theirs. Second, every fitted value is multiplied by one scale, chosen from two trial checks (scale 1.00 and 1.10) as the least mean error that keeps every path within 8%. It came out at 1.05.
 
-Cause
------
+The fitted resistances come close to the extraction rules' wire resistances (29.7, 31.3, 18.0, 19.0, 11.9 and 12.5 ohm/um on M2 to M7). V1 and V2 come out above the platform's 17 ohm because they also carry the pin access and M1 wiring that the global routes leave out. The scale is needed because net by net the unscaled fit matches total C and R (1% and 4% high on the worst-path nets), yet the estimated tree still gives about 2% less path delay than the extracted network.
 
-The route-2 fit failed requirement 6 on route-5, the first build made with it::
-
-    rc check: path delay error mean 2.60% (signed -0.55%), worst -10.78%, 3 paths over 10%
-    rc check: FAIL: 3 paths over 10%, worst -10.78%
-
-The two failing directions have different causes. Both were traced with ``report_checks -fields {slew cap input_pins fanout}`` on the extracted and on the estimated parasitics, and with the global-route and routed layer lengths of every net on the path.
-
-The paths from ``u_local_buffer.head_slot[1]`` (-10.8% and -10.1%) run through three buffers of 66, 62 and 103 fanout. Cell delays agree within 13 ps, and the loads agree (85.5 fF extracted, 85.3 fF estimated on ``place4789``). The wire delay does not, because the detailed route of these nets has far more cuts and some of its length on M4, where the global route has none::
-
-    extracted  ^ _48437_/A (NAND2x1_ASAP7_75t_R)  slew 319.2  wire 104.3
-    estimated  ^ _48437_/A (NAND2x1_ASAP7_75t_R)  slew 176.4  wire  44.7
-
-.. list-table:: Worst-path nets on route-5, global route against detailed route
-   :header-rows: 1
-
-   * - Net
-     - Pins
-     - Global route (um, cuts)
-     - Detailed route (um, cuts)
-   * - ``net4793``
-     - 67
-     - M2 51.3, M3 35.3, V1 60, V2 55
-     - M2 23.0, M3 41.2, M4 14.6, V1 67, V2 143, V3 39
-   * - ``net4788``
-     - 104
-     - M2 65.1, M3 39.9, V1 84, V2 67
-     - M2 27.8, M3 46.9, M4 11.8, V1 104, V2 181, V3 41
-   * - ``net4150``
-     - 2
-     - M3 8.6, M4 12.0, M5 169.9
-     - M3 8.6, M4 11.2, M5 170.0
-   * - ``net4149``
-     - 2
-     - M3 93.5
-     - M3 93.3
-
-The path from the core reset synchronizer to the clock gate enables (+10.2%) is the opposite case. Its long two-pin nets follow the global route exactly, but their extracted capacitance is about half of the fitted per-micron value (``net4150``: 15.7 fF extracted, 31.5 fF estimated; ``net4149``: 8.7 against 14.8 fF), so ``place4151`` drives 32.5 fF in the estimate against 16.7 fF extracted, and the wire delay is 54.6 ps against 28.5 ps. A net-by-net fit of total R and C cannot part these two cases, because both come out right on average.
-
-Fix
----
-
-The fit keeps the first step of the route-2 fit and adds a second one on the paths.
-
-1. Every signal net of both builds (50,929 and 53,234) is fitted by weighted least squares on its global-route length per layer and its V1 and V2 counts, as before. The nets of each build's 1,000 worst paths weigh as much as that build's other nets (17.7 and 19.0 times). R2 is 0.943 for capacitance and 0.954 for resistance.
-2. The fitted values are split into five groups (resistance of M2 and M3, of M4 to M7, of V1 and V2, capacitance of M2 and M3, of M4 to M7). One trial check per group and build, with that group stepped up by 10%, gives each path's delay as a line in the five scales. The scales are chosen on a grid and then by a coordinate search for the least mean path error on the build that fits worst, plus the mean error of the register clock arrival on the global routes, while every path of both builds stays within 8%, and close to 1 where the paths allow. The via scale may go to 2.5 because the routed high-fanout nets carry up to 2.6 times the global route's V2 cuts.
-3. The placement estimate has no vias, so the signal wire takes the total R and C of the fitted nets at the chosen scales.
-4. The clock wire is set so that the mean register clock arrival on the placement estimate, which the tree stage uses, matches the extraction on average over the builds. ``scripts/rc_fit.tcl`` measures it at a reference wire (18.6 ohm/um, 0.155 fF/um) and 1.2 times that, before the extraction is read, because after ``read_spef`` the placement estimate came out 20 to 60 ps later on route-4.
-
-The scales came out at 0.89 (M2, M3 resistance), 0.70 (M4 to M7 resistance, the lower end of its range), 2.36 (vias), 1.00 (M2, M3 capacitance) and 1.10 (M4 to M7 capacitance), and the clock wire at 1.09 times the reference. The fit moves resistance from the M2 and M3 wires into V1 and V2, which stand for the cuts and pin access that the global routes leave out. The upper-layer values are effective rather than physical: M4 to M7 resistance now lies below the extraction rules' figures (18.0, 19.0, 11.9 and 12.5 ohm/um), and their capacitance above the net fit. The linear model predicted 2.39% and 7.86% on route-4 and 2.52% and 8.00% on route-5, close to what the check then measured.
-
-.. list-table:: Layer values: route-2 fit against the route-4 and route-5 fit
+.. list-table:: Layer values, platform against fitted (route-2, scale 1.05)
    :header-rows: 1
 
    * - Layer
-     - R route-2 fit (ohm/um)
-     - R net fit
-     - R delivered
-     - C route-2 fit (fF/um)
-     - C net fit
-     - C delivered
+     - R before (ohm/um)
+     - R after (ohm/um)
+     - C before (fF/um)
+     - C after (fF/um)
    * - M2
+     - 46.2
      - 38.0
-     - 41.8
-     - 37.2
+     - 0.185
      - 0.129
-     - 0.123
-     - 0.123
    * - M3
+     - 36.3
      - 33.3
-     - 32.3
-     - 28.7
+     - 0.154
      - 0.158
-     - 0.164
-     - 0.164
    * - M4
+     - 20.3
      - 23.2
-     - 22.9
-     - 16.0
+     - 0.189
      - 0.143
-     - 0.142
-     - 0.156
    * - M5
+     - 19.3
      - 19.6
-     - 18.6
-     - 13.0
+     - 0.172
      - 0.167
-     - 0.155
-     - 0.171
    * - M6
+     - 11.9
      - 11.3
-     - 10.4
-     - 7.3
+     - 0.176
      - 0.123
-     - 0.121
-     - 0.133
    * - M7
+     - 12.5
      - 12.9
-     - 12.4
-     - 8.7
+     - 0.147
      - 0.153
-     - 0.138
-     - 0.152
    * - V1 (ohm)
+     - 17.2
      - 24.7
-     - 26.8
-     - 63.2
-     -
      -
      -
    * - V2 (ohm)
+     - 17.2
      - 28.7
-     - 39.3
-     - 92.8
-     -
      -
      -
    * - signal wire
+     - 32.3
      - 36.7
-     - 41.1
-     - 60.2
+     - 0.173
      - 0.149
-     - 0.153
-     - 0.156
    * - clock wire
-     - 19.6 (M5)
-     -
-     - 20.3
-     - 0.167 (M5)
-     -
-     - 0.169
+     - 19.3 (M5)
+     - 19.3 (M5)
+     - 0.172 (M5)
+     - 0.172 (M5)
 
-M1 keeps the platform's figures because the global routes never use it. V3 and above keep theirs because both builds have too few of them to fit.
+``make rc-check`` on the fitted file::
 
-Results
--------
-
-``make rc-check`` with the delivered file on each build::
-
-    route-4
-    rc check: path delay error mean 2.40% (signed -0.09%), worst +7.70%, 0 paths over 10%
-    rc check: mean register clock arrival 727.3 ps extracted, 696.9 ps on the global routes (-30.4)
-    rc check: PASS
-    route-5
-    rc check: path delay error mean 2.50% (signed +0.77%), worst -8.01%, 0 paths over 10%
-    rc check: mean register clock arrival 780.3 ps extracted, 780.3 ps on the global routes (+0.0)
+    rc check: 1000 paths compared, 0 not found again in the estimate
+    rc check: path delay error mean 1.67% (signed -0.85%), worst +7.85%, 0 paths over 10%
+    rc check: arrival error mean 0.88% (signed -0.33%), worst +4.63%
     rc check: PASS
 
-.. list-table:: Path delay error over the 1,000 worst setup paths, and mean register clock arrival at SS
+The check takes the 1,000 worst setup paths on the extracted parasitics, one per endpoint, and finds each again on the estimate through the same pins and transitions. Path delay runs from the launching clock pin, or from the input port, to the endpoint. The error is taken against the extracted delay.
+
+.. list-table:: Path delay error over the 1,000 worst setup paths
    :header-rows: 1
 
    * - RC file
-     - Build
+     - Mean (%)
+     - Signed mean (%)
+     - Worst (%)
+     - Paths over 10%
+     - Result
+   * - platform values
+     - 2.76
+     - +2.51
+     - +10.57
+     - 1
+     - fail
+   * - fit on all nets alike
+     - 3.41
+     - -3.21
+     - -9.31
+     - 0
+     - fail
+   * - worst-path nets weighted, scale 1.00
+     - 2.62
+     - -2.32
+     - -9.18
+     - 0
+     - pass
+   * - worst-path nets weighted, scale 1.10
+     - 1.66
+     - +0.63
+     - +10.56
+     - 1
+     - fail
+   * - worst-path nets weighted, scale 1.05 (delivered)
+     - 1.67
+     - -0.85
+     - +7.85
+     - 0
+     - pass
+
+The platform values overestimate wire capacitance by 28% over all signal nets and 15% on the worst-path nets, but the path delay is only 2.5% high on average. The one path over the limit is ``scan_in[14]`` to ``u_line_buffer.prefetch_data[2][10]$_DFFE_PP_/SI``. A plain fit over all nets is dominated by short nets, so it lands 3.2% low on the worst paths and misses the mean limit. Two further trials on an earlier weighting of the same fit (worst-path nets counted 20 times) separated the two parameters. Capacitance alone scaled by 1.10 gave 1.71% mean and 8.77% worst, and resistance alone scaled by 1.25 gave 1.48% mean but 10.63% worst. The common scale was kept because it moves the mean as well and holds the worst path further from the limit.
+
+The remaining spread comes from a few long wires that the guides do not follow closely. The worst paths are the buffered scan outputs (``u_line_receive.trailer_index[7]`` to ``scan_out[6]``, +7.9%, and ``u_line_buffer.prefetch_data[2][53]`` to ``scan_out[13]``, -6.7%) and the fan-out of ``u_line_buffer.read_valid`` into ``u_local_transmit.outstanding`` (+6.9%). The estimate from guides cannot see the detours, the pin access or the coupling of the routed wire, and it runs each guide through the centres of its routing tiles.
+
+The check fails as it should on bad inputs. The platform file fails on one path, and the 1.10 trial fails on one path. A missing database, a SPEF older than the routed database, and a SPEF cut short (44,724 of 49,433 drivers left without parasitics) each stop the check with an error.
+
+The clock wire first took the clock nets' own fit (40.9 ohm/um, 0.136 fF/um). Route-5, the first build made with it, estimated the tree's mean register arrival at SS at 880 ps at the tree stage against 782 ps extracted, so clock wires went back to M5 (commit 24ab19f) and the file has been unchanged since. Route-5 was built with the fitted clock wire, and route-8, route-12 and route-13 with the file as it stands.
+
+Checks on later builds
+----------------------
+
+``make rc-check`` compares the estimate on a build's global routes with the OpenRCX extraction of its detailed route. Route-4 was built with the platform values and was not used in the fit. Route-5, route-8 and route-12 were made with the fitted file.
+
+.. list-table:: 1,000 worst setup paths at SS, estimate against extraction
+   :header-rows: 1
+
+   * - Build
+     - Extraction
      - Mean (%)
      - Worst (%)
      - Paths over 10%
-     - Clock, placement estimate (ps)
-     - Clock, extracted (ps)
-   * - route-2 fit
-     - route-4
+     - Mean register clock arrival, extracted against global routes (ps)
+     - Result
+   * - route-2 (fit data)
+     - platform vias
+     - 1.67
+     - +7.85
+     - 0
+     - not measured
+     - pass
+   * - route-4
+     - platform vias
      - 2.63
      - +8.27
      - 0
-     - 701 (tree stage)
-     - 727
-   * - route-2 fit
-     - route-5
+     - not measured
+     - pass
+   * - route-5
+     - fitted vias
      - 2.60
      - -10.78
      - 3
-     - 880 (tree stage, clock fit)
-     - 782 (sign-off)
-   * - net fit alone
-     - route-4
-     - 2.42
-     - +6.97
+     - 780.3 against 806.1
+     - fail
+   * - route-8
+     - fitted vias
+     - 3.49
+     - -13.06
+     - 7
+     - 705.7 against 731.9
+     - fail
+   * - route-12
+     - fitted vias
+     - 1.74
+     - -9.80
      - 0
-     -
-     - 727.3
-   * - net fit alone
-     - route-5
-     - 2.40
-     - -9.79
+     - 709.6 against 718.1
+     - pass
+   * - route-12
+     - platform vias
+     - 1.48
+     - -8.70
      - 0
-     -
-     - 780.3
-   * - delivered
-     - route-4
-     - 2.40
-     - +7.70
-     - 0
-     - 711.6
-     - 727.3
-   * - delivered
-     - route-5
-     - 2.50
-     - -8.01
-     - 0
-     - 794.4
-     - 780.3
+     - 704.6 against 718.1
+     - pass
 
-The head-slot paths that failed on route-5 are now at -6.1% and -5.4%, and the reset path to ``u_local_buffer.descriptor[39].u_clock_gate.gate/ENA`` at +7.9%. The worst paths are ``u_line_buffer.staging_head[0]`` to ``pending[0]`` on route-5 (-8.0%) and ``u_local_transmit.link_state[1]`` to ``output_buffer.entries[0][26]`` on route-4 (+7.7%). The placement-estimate clock arrivals were measured in a session of their own on each global-routed database. The clock arrivals of the route-2 fit come from the tree-stage logs and the sign-off, so they are not measured on the same netlist.
+The misses of route-5 and route-8 are paths through nets of 60 to 100 loads in one cluster (``u_local_buffer.head_slot[1]`` into the head descriptor registers in route-5). The detailed route takes such a net onto M2 and M3 with two to three times the V1 and V2 cuts of its global route and some length on M4, and the extracted slew at its loads came out at about twice the estimate (319 ps against 176 ps at ``_48437_/A`` in route-5). Route-12 is the first build in which repair holds every net to 16 loads (``set_max_fanout`` in the flow constraints), and none of its paths is over 10%. Its worst path, -8.70%, runs from the core reset synchronizer into a descriptor clock gate's enable, a long two-pin net whose extracted capacitance is below the per-micron fit.
 
-The check fails on a bad input. The delivered file with every resistance and capacitance scaled by 1.3 gives on route-5::
+Via resistance in extraction
+----------------------------
 
-    rc check: path delay error mean 12.22% (signed +12.22%), worst +30.80%, 491 paths over 10%
-    rc check: FAIL: mean error 12.22% over 3%, 491 paths over 10%, worst +30.80%
+``set_layer_rc -via`` writes the cut resistance into the technology of the database, and OpenRCX takes each via's resistance from there. Every build therefore extracted its own routes with the via values of the file it was made with: the most common resistor values in each SPEF are 17.2 ohm in route-4, 24.7 and 28.7 ohm in route-8 and 63.2 and 92.8 ohm in route-11. The sign-off sets the platform's values (17.2 ohm on V1 to V3) before its own extraction, so its timing was not affected, but the stage timing after routing, the ECO and the RC check compared the estimate with an extraction that carried the fitted vias. Every extraction of the flow now takes the platform's via values first (``flow/kit_vias.tcl``), and route-12 was extracted again with them for the last row above (the worst paths' extracted delay fell by 0.43% on average and 2.4% at most).
 
-Not checked
------------
+The refit to route-4 and route-5
+--------------------------------
 
-No build has yet been placed, clock-tree built and routed with this file, so its effect on placement, repair, the tree and global routing is not measured, and the figures on route-4 and route-5 are figures on the fit data. The placement signal wire is 64% more resistive than before (60.2 against 36.7 ohm/um), so placement repair will see slower nets. The global-route clock arrival on route-4 is 30 ps early. The check covers SS setup only and reads coupling capacitance as grounded. ``make rc-fit`` did not run through in one piece: the route-5 trials were stopped to free memory for another run and rerun by hand with the recipe's commands, and ``scripts/rc_fit.tcl`` and the two fit steps were run again by hand after the clock measurement was added. The route-4 trial reports were written before the check's placement clock figure was dropped, which the fit no longer reads.
+A second fit took route-4 and route-5 together and scaled groups of values from the worst paths: 0.89 on M2 and M3 resistance, 0.70 on M4 to M7 resistance, 2.36 on V1 and V2 and 1.10 on M4 to M7 capacitance. It met the limits on its own fit data (2.40% and 2.50% mean) but missed on route-11, the first build made with it, at 7.33% mean, 303 paths over 10% and -18.98% worst. The via scale of 2.36 went into route-11's own extraction (63.2 and 92.8 ohm on V1 and V2), which the detailed route's extra cuts multiplied. Extracted again with the route-2 file's vias, route-11 reads 3.00% mean against the route-2 file. The refit was withdrawn and the route-2 file restored (commit 63f9c00).
 
-Check on route-11
------------------
+A third fit was made with every via held at the platform's value, the wire values from a least-squares fit over the nets of route-4, route-5, route-8, route-11 and route-12 (the old builds extracted again with platform vias) and four group scales held to 0.9 to 1.1. On route-12 it read 1.29% mean and -7.75% worst, and fitted without route-12 it read 1.31% and -8.52% there. It was not adopted, because no build was made with it in this round and the stage-margin table rests on builds made with the route-2 file. Its M2 resistance (49 ohm/um against the rules' 29.7) carries the pin access that the fitted vias carry in the route-2 file.
 
-Route-11 (commit 805b0da) is the first build made with this file. ``make rc-check`` on it::
-
-    rc check: path delay error mean 7.33% (signed -7.06%), worst -18.98%, 303 paths over 10%
-    rc check: mean register clock arrival 678.0 ps extracted, 694.8 ps on the global routes (+16.8)
-
-The estimate is fast on most paths. The group scale of 0.70 on the M4 to M7 resistances matched the path delays of the two fit builds but not those of a new placement and route, and global route to detailed route lost 58.1 ps of setup in route-11. A fit whose values stay physical, checked on a build made with it, is the next step.
+Not checked: the checks cover SS setup only and read coupling capacitance as grounded, as ``read_spef`` does by default. The row of the closure build is in its run record.
