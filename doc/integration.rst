@@ -68,7 +68,7 @@ The next block in this kit starts from the flow of this one. Three files carry w
      - check that the SLVT cap and the layer limits are its own targets
    * - ``flow/layer_rc.tcl``
      - per-layer and per-via R and C, and the placement estimate's signal and clock wires
-     - OpenRCX extraction of route-4 and route-5 (run record ``rc-fit`` in runs/)
+     - OpenRCX extraction of route-2 (run record ``rc-fit`` in runs/)
      - fit again with ``make rc-fit`` on its own routed builds and pass ``make rc-check`` on a build made with the new file
    * - ``flow/margins.tcl``
      - setup and hold margin of each stage, slew and capacitance margins of repair
@@ -77,7 +77,7 @@ The next block in this kit starts from the flow of this one. Three files carry w
 
 The kit set-up needs no fit. It reads the platform configuration and the SS Liberty of each Vt, only removes or tightens what the kit offers, and stops when a list comes out empty, so the kit's decks apply unchanged and a kit update shows at the next build. The SLVT cap of 32% and the layers (signals on M2 to M7, clocks on M4 to M7, M8 and M9 for the grid) are this block's targets and are changed there for a block with other targets.
 
-The per-layer RC is effective rather than physical. Its group scales (0.89 on the resistance of M2 and M3, 0.70 on M4 to M7 and 2.36 on V1 and V2) move resistance from the wires into the vias, which stand for the cuts and pin access that this block's global routes leave out on its high-fanout nets, and its clock wire is set so that this block's tree arrives in the placement estimate where extraction puts it. A block with another net mix or another tree will see other path errors, so the file is only a starting point until the new block's own fit holds the 1,000 worst setup paths within 3% on average and 10% on any path. The fit record also notes what no build of this block has yet measured with the file.
+The per-layer RC comes from a least-squares fit of this block's extracted nets to their global-route lengths by layer, with one scale of 1.05 set from the delays of the 1,000 worst setup paths. Its wire values lie near the extraction rules' figures, while V1 and V2 (24.7 and 28.7 ohm against the platform's 17.2) also carry the pin access and the extra cuts that the global routes leave out. The file also writes these via values into the technology, which OpenRCX reads, so every extraction of the flow sets the platform's via values first (``flow/kit_vias.tcl``), as the sign-off does. A fit to a build extracted with its own fitted vias is partly circular. This block holds every net to 16 loads, since its nets of 60 to 100 loads were estimated at about half their extracted slew. A block with another net mix or another tree will see other path errors, so the file is only a starting point until the new block's own fit, made on extraction at the platform's vias, holds the 1,000 worst setup paths within 3% on average and 10% on any path on a build made with it.
 
 The stage margins are this block's measured losses. The placement setup margin covers the loss from placement to the tree before repair, which grows with the insertion delay of the tree and with how far clock gates land from their registers, and every loss moves with the RC file and the ECO. A new block measures its own losses on builds made with the RC file in force, and a change of that file calls for the table to be measured again.
 
