@@ -125,15 +125,30 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C4
      - Finding S6 assumed that the trunk's latency cancels in a port path. The timer gives no reconvergence credit between the reference register and the port register, so a PCS input needed 8 to 12 hold buffers, which cost its setup (route-4, -8 ps).
      - medium
-     - Registers behind the PCS and framer inputs hang on taps of their own, balanced 25 ps ahead at SS, within the 30 ps that the floorplan chapter allows.
-     - runs route-8 and route-11; in route-11 the port branches came out up to 57 ps ahead, past the clocks check's 50 ps, which stays open
+     - Registers behind the PCS and framer inputs hang on taps of their own, balanced 15 ps ahead at SS, within the 30 ps that the floorplan chapter allows. Their leaf buffers are moved to their registers before the balance (finding C8).
+     - runs route-8, route-11 and route-12; sign-off clocks check (port registers within 50 ps of the mean)
    * - C5
-     - The per-layer RC fitted to one build put 3 of the 1,000 worst setup paths of the next build over 10% (route-5).
+     - The per-layer RC fitted to one build put 3 of the 1,000 worst setup paths of the next build over 10% (route-5) and 7 in route-8, all through nets of 60 to 100 loads. A refit to two builds with group scales missed by 7.33% on the next build (route-11).
      - medium
-     - The fit takes two builds and scales groups of values from the worst paths' delays (flow hand-off in the integration notes, RC fit record).
-     - run rc-fit; ``make rc-check`` on route-11 fails (7.33% mean), which stays open
+     - Repair holds every net to 16 loads (finding C7), and the route-2 file is kept. The refit was withdrawn (RC fit record).
+     - ``make rc-check``: route-12 1.48% mean, -8.70% worst, no path over 10%
    * - C6
      - Placement setup lost up to 151 ps to the tree, over its 110 ps margin.
      - low
      - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses.
      - ``make stage-margins``
+   * - C7
+     - Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes. Once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit (24 pins in route-8, 146 in route-11), and they carried the RC check's worst paths.
+     - high
+     - ``set_max_fanout 16`` in the flow constraints, so every repair splits such nets. Wires are also split at 140 um from global routing on.
+     - run route-12 (11 slew pins over before its ECO, against 53 in route-11); sign-off electrical check
+   * - C8
+     - The tree builder places the last buffers of a branch on the line of its parent. Port-tap leaf buffers stood on the centre line up to 95 um from registers at the edges, their clock pins reached 77 ps of slew at TT (route-8), and their extracted arrival came out up to 70 ps earlier than the estimate that the balance used (route-11).
+     - medium
+     - The tree stage moves a leaf buffer more than 15 um from the centre of its registers there before the balance (25 in route-12), and the ECO repeats the move.
+     - run route-12; sign-off clocks check (clock-pin slew at TT)
+   * - C9
+     - ``set_layer_rc -via`` writes the estimate's via values into the technology that OpenRCX reads, so the flow's own extraction after routing, the ECO and the RC check used the fitted vias (63.2 and 92.8 ohm in route-11) while the sign-off used the platform's 17.2 ohm.
+     - medium
+     - Every extraction of the flow sets the platform's via values first.
+     - RC fit record (route-12 extracted again at platform vias); runs from route-13 on
