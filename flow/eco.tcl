@@ -38,6 +38,40 @@ foreach inst [$block getInsts] {
 # wire-load estimates (EST-0027). Setup repair runs only where an edit breaks a path, since a
 # routed design is changed as little as possible.
 global_route -start_incremental
+
+# input port buffers
+# Stitching joins each scan_in straight to the first flop of its chain, and repair buffers only the
+# long links. The management chain starts beside its port, so scan_in[20] met logic with no buffer
+# between in route-12, which the sign-off rejects. Every input port that drives anything but
+# buffers gets one here.
+set port_buffer_master [[ord::get_db] findMaster [lindex $kit(hold_cells) 0]]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+    }
+    if {!$unbuffered} continue
+    set name "[string map {[ _ ] {}} [$bterm getName]]_port_buffer"
+    set buffer [odb::dbInst_create $block $port_buffer_master $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    set loads [$net getITerms]
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+    puts "eco: port buffer $name on [$bterm getName]"
+}
+puts "eco: $port_buffers input port buffers added"
 # A long hop of the strip can keep 170 um of wire behind one buffer, which repair on extracted
 # slew left as it was in route-8 (output5257/A at 403 ps before the ECO and 396 ps after), so
 # wires are also split at 140 um, below the 152 um and 170 um hops that kept their slew.
