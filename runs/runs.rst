@@ -166,3 +166,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 0
      - 51,385
      - 34,786
+   * - route-12
+     - 63f9c00
+     - sign-off (one port buffer open)
+     - +0.022
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 50,951
+     - 34,566
