@@ -3,7 +3,7 @@ Integration
 
 penola-fcx is hardened as one flat block in ASAP7 and is placed once for each of the eight ports of the extender. The eight instances share nothing. Each instance has separate clocks, resets, register port, scan ports and supply pins, and no signal runs from one instance to another. The block is a strip of 83.376 um by 812.970 um with its long edges north to south. The PCS pins are on the west edge, the framer pins on the east edge, and the register port, clocks, resets and scan ports on the north edge. The south edge has no pins. The chapter Floorplan and clocking gives the outline, the pin regions and the grid.
 
-Figures measured on a build name their run. Route-13 (commit 27328fb) is the closure build, and the outline, pins, supply straps, Liberty figures and scan chains are its own, read from its final database and its hand-off views. The figures of the sign-off (power, IR drop, mean clock arrivals and port register offsets) are those of route-12 (commit 63f9c00), which has the same placement, scan chains and clock tree as route-13 and differs from it only in its routing. The die height follows the cell area of the synthesis. The pin regions, the strap pitch and the budgets are fixed and do not depend on a run.
+Figures measured on a build name their run, which is route-13 (commit 108156e) throughout this chapter. Route-13 is the closure build, and every figure of a run in this chapter is its own, read from its final database, its hand-off views and its sign-off report. The die height follows the cell area of the synthesis. The pin regions, the strap pitch and the budgets are fixed and do not depend on a run.
 
 Outline and keep-outs
 ---------------------
@@ -99,7 +99,7 @@ The block has one supply domain. Its supply pins are four ``VDD`` and four ``VSS
 
 The static IR drop inside the block is held to 2% of the supply on each rail, 14 mV at the typical 0.70 V, measured from the M9 straps. Drops add from level to level, so the chip's grid from its supply down to these straps must stay within the chip's limit less these 2%. The sign-off measures the block's drop at TT on the workload's activity, with each SRAM macro counted at the power of its typical-only Liberty view plus the stated 3.5 mW. These figures are therefore estimates.
 
-.. list-table:: Power and static IR drop of route-12 at TT (estimates, typical-only SRAM view)
+.. list-table:: Power and static IR drop of route-13 at TT (estimates, typical-only SRAM view)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -107,10 +107,10 @@ The static IR drop inside the block is held to 2% of the supply on each rail, 14
      - Value
      - Limit
    * - IR drop on ``VDD``
-     - 1.38% (9.67 mV)
+     - 1.39% (9.72 mV)
      - 2% (14 mV)
    * - IR drop on ``VSS``
-     - 0.81% (5.64 mV)
+     - 0.81% (5.67 mV)
      - 2% (14 mV)
    * - power on the workload
      - 68.1 mW, about 97 mA at 0.70 V
@@ -119,7 +119,7 @@ The static IR drop inside the block is held to 2% of the supply on each rail, 14
      - 50.6 mW (22.6 mW from the Liberty view, 28 mW stated)
      -
 
-The worst drop is beside the local-receive pair on both rails, on ``VDD`` at (44.0, 329.1) um between the two macros and on ``VSS`` at (81.9, 468.2) um near the east edge.
+The worst drop is beside the local-receive pair, on ``VDD`` at (44.0, 329.1) um between the two macros, and on ``VSS`` at (82.1, 468.2) um near the east edge.
 
 Clocks
 ------
@@ -143,7 +143,7 @@ Clocks
 
 The two clocks are asynchronous in function, and the block needs no phase or frequency relation between them. The only crossing between them is the register bridge inside the block. Both clock pins are near the centre of the north edge (``core_clk`` at x = 43.644 um and ``mgmt_clk`` at x = 41.820 um in route-13). ``core_clk`` runs down a trunk on the centre line to a root at the middle of the strip and fans out from there, and ``mgmt_clk`` has a small tree in the north band. The block's timing allows 30 ps of setup uncertainty and 8 ps of hold uncertainty on each clock, which must cover the jitter of the clocks delivered to its pins. Timing is signed off in both modes at SS, TT and FF.
 
-.. list-table:: Clock insertion delay (ps), Liberty views of route-13 and sign-off of route-12
+.. list-table:: Clock insertion delay of route-13 (ps)
    :header-rows: 1
    :widths: 14 8 18 18 18 24
 
@@ -157,28 +157,28 @@ The two clocks are asynchronous in function, and the block needs no phase or fre
      - SS
      - 2.67
      - 593 to 684
-     - 662
-     - 40.5, over 270 registers
+     - 658
+     - 40.9, over 270 registers
    * - ``core_clk``
      - FF
      - 3.12
      - 402 to 481
-     - 452
-     - 31.5
+     - 447
+     - 31.7
    * - ``mgmt_clk``
      - SS
      - 5.79
      - 96 to 238
-     - 242
-     - 113.7, over 61 registers
+     - 241
+     - 113.5, over 61 registers
    * - ``mgmt_clk``
      - FF
      - 6.71
      - 59 to 178
-     - 170
-     - 95.9
+     - 169
+     - 95.6
 
-The mean arrival is the one that the port budgets count from. The sign-off measures it with the constraints' BUFx2 driver on the clock pin, which the Liberty leaves out. The port registers must lie within 5% of the period of the mean, 50 ps on ``core_clk`` and 500 ps on ``mgmt_clk``. The tree is built to put the ``core_clk`` port registers between 30 ps ahead of the mean and about 10 ps after it (chapter Floorplan and clocking, section Clocks).
+The mean arrival is the one that the port budgets count from. The sign-off measures it with the constraints' BUFx2 driver on the clock pin, which the Liberty leaves out, and this is why the mean of ``mgmt_clk`` at SS lies above the Liberty's latest path. The port registers must lie within 5% of the period of the mean, 50 ps on ``core_clk`` and 500 ps on ``mgmt_clk``. The tree aims the ``core_clk`` port registers 15 ps ahead of the mean (chapter Floorplan and clocking, section Clocks), and in route-13 the earliest of them is 40.9 ps ahead at SS.
 
 Port timing
 -----------
