@@ -126,7 +126,7 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
      - Finding S6 assumed that the trunk's latency cancels in a port path. The timer gives no reconvergence credit between the reference register and the port register, so a PCS input needed 8 to 12 hold buffers, which cost its setup (route-4, -8 ps).
      - medium
      - Registers behind the PCS and framer inputs hang on taps of their own, balanced 15 ps ahead at SS, within the 30 ps that the floorplan chapter allows. Their leaf buffers are moved to their registers before the balance (finding C8).
-     - runs route-8, route-11 and route-12; sign-off clocks check (port registers within 50 ps of the mean)
+     - runs route-8, route-11, route-12 and route-13; sign-off clocks check passes on route-13 (earliest port register 40.9 ps ahead)
    * - C5
      - The per-layer RC fitted to one build put 3 of the 1,000 worst setup paths of the next build over 10% (route-5) and 7 in route-8, all through nets of 60 to 100 loads. A refit to two builds with group scales missed by 7.33% on the next build (route-11).
      - medium
@@ -135,20 +135,25 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C6
      - Placement setup lost up to 151 ps to the tree, over its 110 ps margin.
      - low
-     - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses.
-     - ``make stage-margins``
+     - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route margins are 30 ps from route-12's setup loss (26.6 ps) and route-8's hold loss (28.1 ps).
+     - ``make stage-margins`` over route-8, route-12 and route-13: placement loss at most 131.2 ps; global-route setup lost 35.6 ps in route-13, over its margin, which stays open
    * - C7
      - Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes. Once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit (24 pins in route-8, 146 in route-11), and they carried the RC check's worst paths.
      - high
      - ``set_max_fanout 16`` in the flow constraints, so every repair splits such nets. Wires are also split at 140 um from global routing on.
-     - run route-12 (11 slew pins over before its ECO, against 53 in route-11); sign-off electrical check
+     - runs route-12 and route-13 (11 slew pins over before route-12's ECO, against 53 in route-11); sign-off electrical check passes on route-13
    * - C8
      - The tree builder places the last buffers of a branch on the line of its parent. Port-tap leaf buffers stood on the centre line up to 95 um from registers at the edges, their clock pins reached 77 ps of slew at TT (route-8), and their extracted arrival came out up to 70 ps earlier than the estimate that the balance used (route-11).
      - medium
      - The tree stage moves a leaf buffer more than 15 um from the centre of its registers there before the balance (25 in route-12), and the ECO repeats the move.
-     - run route-12; sign-off clocks check (clock-pin slew at TT)
+     - runs route-12 and route-13; sign-off clocks check passes on route-13 (worst clock pin 50.3 ps at TT)
    * - C9
      - ``set_layer_rc -via`` writes the estimate's via values into the technology that OpenRCX reads, so the flow's own extraction after routing, the ECO and the RC check used the fitted vias (63.2 and 92.8 ohm in route-11) while the sign-off used the platform's 17.2 ohm.
      - medium
      - Every extraction of the flow sets the platform's via values first.
-     - RC fit record (route-12 extracted again at platform vias); runs from route-13 on
+     - RC fit record (route-12 extracted again at platform vias); route-13
+   * - C10
+     - Stitching joins each ``scan_in`` straight to the first flop of its chain, and repair buffers only long links, so ``scan_in[20]``, whose chain starts beside its port, met logic with no buffer between (route-12; also in route-11, where it was put on the ECO).
+     - low
+     - The ECO gives a buffer to every input port that drives anything but buffers.
+     - run route-13; sign-off electrical check (port buffers)

@@ -176,3 +176,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 0
      - 50,951
      - 34,566
+   * - route-13
+     - 108156e
+     - sign-off, SIGNOFF PASS
+     - +0.017
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 53,701
+     - 34,767
