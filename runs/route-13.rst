@@ -62,7 +62,13 @@ The sign-off::
      - 68.1 mW / 1.38%
      - 68.1 mW / 1.39%
 
-Other figures: SLVT 4.0% of cells, utilization 52.8%, 422.0 mm of wire, die 83.376 x 812.970 um (67,782 um2). The sign-off figures are in runs/signoff.csv, written by ``--record``.
+The project's checks passed but the stage margins: skew 77.4 ps at SS and 70.4 ps at FF, SLVT 4.0% of cells, the scan shift through all 21 chains, the four-state reset check, and the RC check of requirement 6 on this build, made with the fitted file and extracted at the platform's vias::
+
+    rc check: path delay error mean 1.74% (signed -1.37%), worst -8.97%, 0 paths over 10%
+    rc check: mean register clock arrival 703.7 ps extracted, 718.1 ps on the global routes (+14.4)
+    rc check: PASS
+
+Other figures: utilization 52.8%, 422.0 mm of wire, die 83.376 x 812.970 um (67,782 um2). The sign-off figures are in runs/signoff.csv, written by ``--record``.
 
 The 30 ps global-route hold margin cost 2,744 hold buffers (5,113 inserted at global route against 2,369 in route-12, 200 um2 and no measurable power at TT) and took the global-route setup slack from 21.3 ps to 8.6 ps. Global to detailed routing then lost 35.6 ps of setup at ``u_local_transmit.gap_count[2]``, a register behind ``pcs_tx_ready``, against the margin of 30 ps, so the stage-margin table fails on that one entry (``make stage-margins`` over route-8, route-12 and route-13)::
 
