@@ -8,7 +8,7 @@ The picture is the routed strip of run route-13, 83.4 um by 813.0 um, north at t
 
 ## Status
 
-The block is **signed off**: run route-13, a clean build of commit 108156e, gave SIGNOFF PASS in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and its scan shift, four-state reset, skew, SLVT and RC checks pass. Requirement 7 is not fully met: global to detailed routing lost 35.6 ps of setup in route-13 against the 30 ps margin it was built with, and `make stage-margins` fails on that one entry. Requirement 6 holds on route-13 (RC check 1.74% mean, no path over 10%). The figures below are route-13's. The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
+Run route-13, a clean build of commit 108156e, gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and its scan shift, four-state reset, skew, SLVT and RC checks pass. Requirement 6 holds on it (RC check 1.74% mean, no path over 10%). The block is still not signed off in full, because one project check fails: requirement 7's stage-margin table, where global to detailed routing lost 35.6 ps of setup in route-13 against the 30 ps margin it was built with. The figures below are route-13's. The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -78,6 +78,6 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 
 ## Release 1.0
 
-Release 1.0 is commit 108156e, built as run route-13 with `make signoff SIGNOFF_FLAGS=--record` from a clean checkout. @RELEASE@
+Release 1.0 is commit 108156e, built as run route-13 with `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, which was brought forward during the build only ahead of the stages whose files changed (runs/route-13.rst). @RELEASE@
 
 The hand-off is built by `make views` (and `make signoff`) into build/views/: the GDS, the abstract LEF, Liberty at SS, TT and FF (one session a corner, written without driving cells), the netlist, SPEF for each corner and the SDC by mode. Nothing generated is committed. doc/integration.rst gives the pins, clocks, port timing, supply and grid, IR drop, keep-outs, scan chains and resets for chip integration, with route-13's figures, and its flow hand-off section says what a new block must fit or measure again before it relies on the RC file (flow/layer_rc.tcl, runs/rc-fit.rst) and the stage margins (flow/margins.tcl, runs/stage_slack.csv).
