@@ -25,6 +25,10 @@ The sign-off::
 
     SIGNOFF PASS penola_fcx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The release run on the same build, ``signoff run signoff/penola_fcx.toml --release`` with its own output folder::
+
+    SIGNOFF PASS penola_fcx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 

@@ -78,6 +78,6 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 
 ## Release 1.0
 
-Release 1.0 is commit 108156e, built as run route-13 with `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, which was brought forward during the build only ahead of the stages whose files changed (runs/route-13.rst). @RELEASE@
+Release 1.0 is commit 108156e, built as run route-13 with `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, which was brought forward during the build only ahead of the stages whose files changed (runs/route-13.rst). `signoff run signoff/penola_fcx.toml --release` on route-13 gave SIGNOFF PASS with the release bars (29 checks passed, none open). The stage-margin check is the project's own and stays open, as the status above says.
 
 The hand-off is built by `make views` (and `make signoff`) into build/views/: the GDS, the abstract LEF, Liberty at SS, TT and FF (one session a corner, written without driving cells), the netlist, SPEF for each corner and the SDC by mode. Nothing generated is committed. doc/integration.rst gives the pins, clocks, port timing, supply and grid, IR drop, keep-outs, scan chains and resets for chip integration, with route-13's figures, and its flow hand-off section says what a new block must fit or measure again before it relies on the RC file (flow/layer_rc.tcl, runs/rc-fit.rst) and the stage margins (flow/margins.tcl, runs/stage_slack.csv).
