@@ -333,6 +333,6 @@ The paths were timed with OpenSTA on the kit's Liberty. The macro and wire rows 
 
 An output has 1000 - 400 - 30 = 570 ps on the PCS side and 1000 - 450 - 30 = 520 ps on the framer side for the clock's arrival difference, the clock to Q and the output buffer. The register port runs on the 10,000 ps management clock with 4,000 ps outside, so its paths have more than 5,000 ps of slack and are not listed.
 
-The port budgets count from the mean arrival of their clock at the registers (``at_mean_arrival`` in the constraints). The timer gives a port path no reconvergence credit between the reference register and the port register, so besides the offset of the port register from the mean, the 5% derates on both whole clock latencies stay in the path: an input at FF asks for about a tenth of the latency (50 ps at 500 ps) of hold delay beyond the offset and the 8 ps of hold uncertainty, and a lower insertion delay lowers it. The offset is held within 30 ps, which the rows above include, against the sign-off check's bar of 5% of the period (50 ps at 1 GHz). A port register clocked early loses that much on its inputs and one clocked late loses it on its outputs. Without the derates an input would reach a register clocked at the mean 9.5 ps after its hold requirement at FF (minimum input delay 0, 8 ps hold uncertainty). With them, the PCS data inputs of route-5 would miss hold by 80 to 93 ps without their buffers and carry 8 to 12 hold buffers each (estimate from the final database with the buffers' own delay taken out). An output register clocked 30 ps ahead of the mean still holds its output 12 ps beyond the hold requirement at FF. Port registers are meant to be clocked between 30 ps ahead of the mean and about 10 ps after it. The sign-off allows 50 ps either way, and in route-13 the earliest is 40.9 ps ahead at SS. The registers behind the inputs have taps of their own, balanced 15 ps ahead of the other branches at SS, which takes that much hold delay off each input path. Aimed 25 ps ahead, the port registers of route-12 came out between 44.8 ps ahead of the mean and 9.9 ps after it once extracted, close to the check's 50 ps at the early end and 20 ps short of their setup on the ready inputs, so the lead was cut to 15 ps.
+The port budgets count from the mean arrival of their clock at the registers (``at_mean_arrival`` in the constraints). The timer gives a port path no reconvergence credit between the reference register and the port register, so besides the offset of the port register from the mean, the 5% derates on both whole clock latencies stay in the path: an input at FF asks for about a tenth of the latency (50 ps at 500 ps) of hold delay beyond the offset and the 8 ps of hold uncertainty, and a lower insertion delay lowers it. The offset is aimed within 30 ps, which the rows above include, against the sign-off check's bar of 5% of the period (50 ps at 1 GHz). A port register clocked early loses that much on its inputs and one clocked late loses it on its outputs. Without the derates an input would reach a register clocked at the mean 9.5 ps after its hold requirement at FF (minimum input delay 0, 8 ps hold uncertainty). With them, the PCS data inputs of route-5 would miss hold by 80 to 93 ps without their buffers and carry 8 to 12 hold buffers each (estimate from the final database with the buffers' own delay taken out). An output register clocked 30 ps ahead of the mean still holds its output 12 ps beyond the hold requirement at FF. Port registers are meant to be clocked between 30 ps ahead of the mean and about 10 ps after it. The sign-off allows 50 ps either way, and in route-13 the earliest is 40.9 ps ahead at SS. The registers behind the inputs have taps of their own, balanced 15 ps ahead of the other branches at SS, which takes that much hold delay off each input path. Aimed 25 ps ahead, the port registers of route-12 came out between 44.8 ps ahead of the mean and 9.9 ps after it once extracted, close to the check's 50 ps at the early end and 20 ps short of their setup on the ready inputs, so the lead was cut to 15 ps.
 
 All paths close at SS in LVT with at least 330 ps to spare, which also covers a launch-to-capture skew of up to 80 ps. The macro read takes about 360 ps and the 400 um hop to the middle about 350 ps, less than the logic rows. The decoder and the credit check are the tightest paths, at about 640 and 670 ps. Mapped without the 600 ps push they land at about 750 and 780 ps and still close. With SLVT allowed they reach about 480 and 500 ps from clock to register, and the SLVT share is best spent on them. The ports keep 367 ps or more at a 30 ps offset. They are bounded by the offset rule and by input hold rather than by setup.
