@@ -67,6 +67,7 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 - Requirement 7: global to detailed routing lost 35.6 ps of setup in route-13, at a register behind `pcs_tx_ready`, against the global-route margin of 30 ps; the cause was not traced. A margin of 40 ps would cover the three runs, but no build has been made with it. The other six margins cover their losses in route-8, route-12 and route-13 (runs/stage_slack.csv).
 - The RC file is the route-2 fit, whose V1 and V2 values (24.7 and 28.7 ohm) are effective rather than physical. A fit with every via at the platform's value was tried on five builds and not adopted, since no build was made with it (runs/rc-fit.rst).
 - Hold buffers: 11,807 in route-13 (8,975 on scan inputs), up from 9,063 in route-12 because of the 30 ps global-route hold margin, which covers route-8's 28.1 ps loss and route-13's 29.0 ps.
+- The port buffer of `scan_in[20]` is added by the ECO, on the routed database, although the fault lies in scan stitching, which already makes the `scan_out` buffers and joins each `scan_in` straight to its first flop. Moving the buffer into stitching changes every later stage, so it waits for the next build, which must then be signed off again.
 - The ECO still routes the whole block again after any repair (53 minutes in route-13 for 26 changed cells). An incremental route did not finish within the memory left beside the other builds (run eco-1).
 - The tree's branch balance adds whole delay stages of about 25 ps, so the port lead moves the port registers only in such steps (a lead of 15 ps gave the same tree as 25 ps). The earliest port register is 40.9 ps ahead of the mean at SS, inside the sign-off's 50 ps.
 - The outline is 812.970 um tall in the built strip, against 813.240 um in the floorplan chapter's derivation, because the die height follows the synthesized cell area.
