@@ -601,7 +601,9 @@ report_stage_slack "cts before repair"
 # repair after the tree
 repair_design -slew_margin $margin(cts,slew) -cap_margin $margin(cts,slew)
 repair_timing -setup -setup_margin $margin(cts,setup) -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin $margin(cts,hold)
+# Hold repair keeps only the setup slack that it is given. Without -setup_margin it spent the
+# margin that setup repair had just made (route-13: 41.7 ps after setup repair, 2.5 ps after hold).
+repair_timing -hold -hold_margin $margin(cts,hold) -setup_margin $margin(cts,setup)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

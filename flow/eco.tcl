@@ -40,10 +40,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # input port buffers
-# Stitching joins each scan_in straight to the first flop of its chain, and repair buffers only the
-# long links. The management chain starts beside its port, so scan_in[20] met logic with no buffer
-# between in route-12, which the sign-off rejects. Every input port that drives anything but
-# buffers gets one here.
+# The sign-off rejects an input port that meets logic with no buffer between. Stitching buffers the
+# scan_in ports, and placement the others, but repair may still take one away. Any input port
+# that drives anything but buffers gets one here, and the log counts them.
 set port_buffer_master [[ord::get_db] findMaster [lindex $kit(hold_cells) 0]]
 set port_buffers 0
 foreach bterm [$block getBTerms] {

@@ -26,7 +26,8 @@ report_stage_slack "global_route before repair"
 repair_design -slew_margin $margin(global_route,slew) -cap_margin $margin(global_route,slew) \
     -max_wire_length 140
 repair_timing -setup -setup_margin $margin(global_route,setup) -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin $margin(global_route,hold)
+# Hold repair keeps the setup margin too (route-13: 30.9 ps after setup repair, 8.6 ps after hold).
+repair_timing -hold -hold_margin $margin(global_route,hold) -setup_margin $margin(global_route,setup)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt

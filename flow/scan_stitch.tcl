@@ -173,21 +173,33 @@ foreach net [$block getNets] {
 }
 
 # stitch
+# Each scan_in gets a buffer at its port, since the sign-off rejects an input port that meets a
+# flop with no buffer between (scan_in[20] in route-12, whose chain starts beside its port).
 # scan_out is tied low in the RTL, through a buffer or straight from the tie cell. The buffer is
 # kept as the port driver, and a tie cell that drives the port gets a new buffer instead.
 set buffer_master [$db findMaster [lindex $kit(hold_cells) 0]]
+set core [$block getCoreArea]
 set inserted 0
 set link_length 0
 file mkdir build/stitch
 set chain_file [open build/stitch/chains.txt w]
 dict for {chain order} $chain_flops {
     set port [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$port getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$chain"]
-        $port connect $previous
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$chain"]
+        $port connect $port_net
     }
     lassign [$port getFirstPinLocation] found from_x from_y
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $previous
+    set x [expr {min(max($from_x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max($from_y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr inserted
     set position 0
     foreach flop $order {
         [$flop findITerm SI] connect $previous
