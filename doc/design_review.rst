@@ -135,8 +135,8 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C6
      - Placement setup lost up to 151 ps to the tree, over its 110 ps margin.
      - low
-     - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route margins are 30 ps from route-12's setup loss (26.6 ps) and route-8's hold loss (28.1 ps).
-     - ``make stage-margins`` over route-8, route-12 and route-13: placement loss at most 131.2 ps; global-route setup lost 35.6 ps in route-13, over its margin, which stays open
+     - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route margins are set from the largest losses measured, 40 ps for setup (35.6 ps in route-13) and 35 ps for hold (31.7 ps in route-14).
+     - ``make stage-margins`` over the runs in ``MARGIN_RUNS`` (runs/stage_slack.csv)
    * - C7
      - Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes. Once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit (24 pins in route-8, 146 in route-11), and they carried the RC check's worst paths.
      - high
@@ -155,5 +155,10 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C10
      - Stitching joins each ``scan_in`` straight to the first flop of its chain, and repair buffers only long links, so ``scan_in[20]``, whose chain starts beside its port, met logic with no buffer between (route-12; also in route-11, where it was put on the ECO).
      - low
-     - The ECO gives a buffer to every input port that drives anything but buffers.
-     - run route-13; sign-off electrical check (port buffers)
+     - Stitching puts a buffer on every ``scan_in`` at its port. The ECO still gives a buffer to any input port that drives anything but buffers, in case repair removed one.
+     - runs route-13 (ECO buffer) and route-14 (stitching, 21 buffers, none added by the ECO); sign-off electrical check (port buffers)
+   * - C11
+     - Hold repair keeps only the setup slack that ``-setup_margin`` gives it, and the flow gave none. At the tree and at global route it spent the setup margin that setup repair had just made (route-13: 41.7 to 2.5 ps at the tree, 30.9 to 8.6 ps at global route), so the stage margins were never held and a port path started detailed routing at 8.6 ps.
+     - medium
+     - Hold repair runs with the stage's setup margin at the tree and at global route.
+     - run route-14 (37.7 ps after the tree, 39.2 ps after global route; 5,872 and 2,942 hold buffers against 6,693 and 5,113 in route-13)
