@@ -161,4 +161,4 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
      - Hold repair keeps only the setup slack that ``-setup_margin`` gives it, and the flow gave none. At the tree and at global route it spent the setup margin that setup repair had just made (route-13: 41.7 to 2.5 ps at the tree, 30.9 to 8.6 ps at global route), so the stage margins were never held and a port path started detailed routing at 8.6 ps.
      - medium
      - Hold repair runs with the stage's setup margin at the tree and at global route.
-     - run route-14 (37.7 ps after the tree, 39.2 ps after global route; 5,872 and 2,942 hold buffers against 6,693 and 5,113 in route-13)
+     - run route-14 (37.7 ps after the tree, 39.2 ps after global route, 18.2 ps lost to detailed routing; hold buffers as in route-13, 6,791 after the tree and 11,914 after global route against 6,693 and 11,806)
