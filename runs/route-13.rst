@@ -79,4 +79,4 @@ The 30 ps global-route hold margin cost 2,744 hold buffers (5,113 inserted at gl
     global_route  setup      30.0        35.6  route-8 +20.7, route-12 +26.6, route-13 +35.6
     stage margins: FAIL: global_route setup: loss 35.6 ps over the margin of 30.0 ps
 
-The cause of that loss was not traced. Every other margin covers its loss in all three runs, and the global-route hold margin covers route-13's 29.0 ps.
+The cause of that loss is traced in the record of route-14. Every other margin covers its loss in all three runs, and the global-route hold margin covers route-13's 29.0 ps.

@@ -186,3 +186,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 0
      - 53,701
      - 34,767
+   * - route-14
+     - 87feafb
+     - sign-off, SIGNOFF PASS; skew at SS, RC check and own stage margin missed
+     - +0.016
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 53,805
+     - 34,771
