@@ -8,7 +8,9 @@ The picture is the routed strip of run route-13, 83.4 um by 813.0 um, north at t
 
 ## Status
 
-Run route-13, a clean build of commit 108156e, gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and its scan shift, four-state reset, skew, SLVT and RC checks pass. Requirement 6 holds on it (RC check 1.74% mean, no path over 10%). The block is still not signed off in full, because one project check fails: requirement 7's stage-margin table, where global to detailed routing lost 35.6 ps of setup in route-13 against the 30 ps margin it was built with. The figures below are route-13's. The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
+Run route-13, a clean build of commit 108156e, gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and its scan shift, four-state reset, skew, SLVT and RC checks pass. Requirement 6 holds on it (RC check 1.74% mean, no path over 10%). It is release 1.0, and the figures below are its own. The block is still not signed off in full. Route-13 lost 35.6 ps of setup from global to detailed routing against the 30 ps margin it was built with, so requirement 7 failed on it.
+
+The next build, route-14 (commit 87feafb), held the setup margins to the end of each stage and moved the `scan_in` port buffers into stitching. It also gave SIGNOFF PASS, and global to detailed routing lost only 18.2 ps of setup, but three of the project's checks failed on it: core clock skew at SS (86.3 ps against 80), the RC check (one path at -11.76%) and its own global-route hold loss (31.7 ps against the 30 ps margin). Nearly the same tree as route-13's came out 24 ps faster and 9 ps wider once routed, because the extracted capacitance of the trunk's nets moves from build to build (runs/route-14.rst). The global-route hold margin is now 35 ps, which covers every loss in the table, but no full build has been made with it. The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -25,7 +27,7 @@ Run route-13, a clean build of commit 108156e, gave **SIGNOFF PASS** in `signoff
 | Outline | strip of about 10:1, 50% start, at most 68,000 um2 | 83.376 x 812.970 um (9.75:1, 67,782 um2), 52.8% routed | route-13, 108156e |
 | Pins | PCS west, framer east, middle half; register port and clocks north | checked by scripts/check_floorplan.tcl | CI, every landing |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, no net above M7 (sign-off routing) | route-13, 108156e |
-| Static IR drop | 2% per rail | 1.39% on VDD, 0.81% on VSS% (estimate, typical-only SRAM model, 3.5 mW per macro) | route-13, 108156e |
+| Static IR drop | 2% per rail | 1.39% on VDD, 0.81% on VSS (estimate, typical-only SRAM model, 3.5 mW per macro) | route-13, 108156e |
 | Power | | 68.1 mW on the workload at TT (estimate, typical-only SRAM model) | route-13, 108156e |
 | DRC, LVS | clean | 0 violations outside the rules that stock blocks break; LVS clean | route-13, 108156e |
 | Scan | full scan, at most 500 flops a chain | 21 chains, at most 395 flops, ordered by clock leaf; shift check passes on the final database | route-13, 108156e |
@@ -33,7 +35,7 @@ Run route-13, a clean build of commit 108156e, gave **SIGNOFF PASS** in `signoff
 | R_RDY latency | at most 6 cycles | 5, or 6 with one ready-low cycle (bench rrdy_latency) | bench, every landing |
 | Cells | about 48,000 | 38,307 after synthesis, 53,701 routed with tree, hold and repair buffers, of which 11,807 hold buffers | route-13, 108156e |
 | RC fit (requirement 6) | 3% mean, 10% any path | 1.74% mean, worst -8.97%, no path over 10%, on the build made with the file, extracted at the platform's vias (route-2 fit, runs/rc-fit.rst) | route-13, 108156e |
-| Stage margins (requirement 7) | each margin covers its loss over three full runs | three full runs built with the present RC file (route-8, route-12, route-13): every margin covers its loss but global-route setup, 35.6 ps in route-13 against 30 ps | runs/stage_slack.csv |
+| Stage margins (requirement 7) | each margin covers its loss over three full runs | route-13 lost 35.6 ps of global-route setup against the 30 ps it was built with; the present margins (40 ps setup, 35 ps hold at global route) cover every loss of route-8, route-12, route-13 and route-14, but no full build has been made with them | runs/stage_slack.csv |
 
 ## Use
 
@@ -64,12 +66,13 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 
 ## Open items
 
-- Requirement 7: global to detailed routing lost 35.6 ps of setup in route-13, at a register behind `pcs_tx_ready`, against the global-route margin of 30 ps; the cause was not traced. A margin of 40 ps would cover the three runs, but no build has been made with it. The other six margins cover their losses in route-8, route-12 and route-13 (runs/stage_slack.csv).
+- The clock trunk: its nets keep the layers and lengths of their global routes, but their extracted capacitance moves from build to build and from net to net on one layer (`clock_trunk_4` 43.1 fF after detailed routing in route-13, 32.5 fF in route-14). This moved route-14's skew to 86.3 ps at SS, its mean clock arrival 37.0 ps below the estimate, and the scan links' FF hold by up to 43 ps from global to detailed routing. A trunk under a rule of its own, wider spacing on M6 and M7 with fitted values of its own, was not tried.
+- Requirement 7: the global-route margins are 40 ps for setup and 35 ps for hold, from the largest losses measured (route-13 35.6 ps, route-14 31.7 ps). The hold margin added 3,538 hold buffers at global route in route-15, which was stopped after detailed routing, so no full build has been made with it.
+- Requirement 6 on route-14: 2.38% mean, one path at -11.76%, with the route-2 fit that passed on route-13.
 - The RC file is the route-2 fit, whose V1 and V2 values (24.7 and 28.7 ohm) are effective rather than physical. A fit with every via at the platform's value was tried on five builds and not adopted, since no build was made with it (runs/rc-fit.rst).
-- Hold buffers: 11,807 in route-13 (8,975 on scan inputs), up from 9,063 in route-12 because of the 30 ps global-route hold margin, which covers route-8's 28.1 ps loss and route-13's 29.0 ps.
-- The port buffer of `scan_in[20]` is added by the ECO, on the routed database, although the fault lies in scan stitching, which already makes the `scan_out` buffers and joins each `scan_in` straight to its first flop. Moving the buffer into stitching changes every later stage, so it waits for the next build, which must then be signed off again.
-- The ECO still routes the whole block again after any repair (53 minutes in route-13 for 26 changed cells). An incremental route did not finish within the memory left beside the other builds (run eco-1).
-- The tree's branch balance adds whole delay stages of about 25 ps, so the port lead moves the port registers only in such steps (a lead of 15 ps gave the same tree as 25 ps). The earliest port register is 40.9 ps ahead of the mean at SS, inside the sign-off's 50 ps.
+- Hold buffers: 11,807 in route-13 (8,975 on scan inputs) and 11,927 in route-14, most of them set by the global-route hold margin, whose loss comes from the trunk above.
+- The ECO still routes the whole block again after any repair (53 minutes in route-13 for 26 changed cells, 58 minutes in route-14 for 31). An incremental route did not finish within the memory left beside the other builds (run eco-1).
+- The tree's branch balance adds whole delay stages of about 25 ps, so the port lead moves the port registers only in such steps (a lead of 15 ps gave the same tree as 25 ps). The earliest port register is 40.9 ps ahead of the mean at SS in route-13 and 44.6 ps in route-14, inside the sign-off's 50 ps.
 - The outline is 812.970 um tall in the built strip, against 813.240 um in the floorplan chapter's derivation, because the die height follows the synthesized cell area.
 - DESCRIPTORS at 40, the largest accepted value, leaves the block about 9,700 cells below the 48,000 estimate after synthesis (doc/specification.rst, Size).
 - Two mutants survive. `make mutant-proofs` proves with abc pdr that the line-receive malformed-message queue never exceeds 3 and that the line-receive buffer never sees read_ready without read_valid, the only states in which they differ.
@@ -79,6 +82,6 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 
 ## Release 1.0
 
-Release 1.0 is commit 108156e, built as run route-13 with `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, which was brought forward during the build only ahead of the stages whose files changed (runs/route-13.rst). `signoff run signoff/penola_fcx.toml --release` on route-13 gave SIGNOFF PASS with the release bars (29 checks passed, none open). The stage-margin check is the project's own and stays open, as the status above says.
+Release 1.0 is commit 108156e, built as run route-13 with `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, which was brought forward during the build only ahead of the stages whose files changed (runs/route-13.rst). `signoff run signoff/penola_fcx.toml --release` on route-13 gave SIGNOFF PASS with the release bars (29 checks passed, none open). The stage-margin check is the project's own and failed on route-13, as the status above says. Route-14 is not a release, because it misses the skew target. The release is rebuilt by checking out 108156e, since the flow on main has moved on (hold repair keeps the setup margin, stitching buffers the `scan_in` ports, global-route margins of 40 and 35 ps).
 
 The hand-off is built by `make views` (and `make signoff`) into build/views/: the GDS, the abstract LEF, Liberty at SS, TT and FF (one session a corner, written without driving cells), the netlist, SPEF for each corner and the SDC by mode. Nothing generated is committed. doc/integration.rst gives the pins, clocks, port timing, supply and grid, IR drop, keep-outs, scan chains and resets for chip integration, with route-13's figures, and its flow hand-off section says what a new block must fit or measure again before it relies on the RC file (flow/layer_rc.tcl, runs/rc-fit.rst) and the stage margins (flow/margins.tcl, runs/stage_slack.csv).
