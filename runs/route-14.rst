@@ -158,7 +158,11 @@ Both clocks share the trunk down to ``clock_spine_3``, which the estimate puts a
 Clock trunk
 -----------
 
-The tree stage built nearly the same tree as in route-13 (branch means 697.5 to 737.6 ps estimated at SS, against 697.5 to 736.2 ps), but the extracted tree came out 24 ps faster on the mean and 9 ps wider. The trunk's nets are routed on the layers and lengths of their global routes (``clock_trunk_4``: 185 um of M7 on the global route, 183 um routed), yet their extracted capacitance moves from build to build and from net to net on the same layer: ``clock_trunk_4`` was extracted at 43.1 fF in route-13 and 32.5 fF in route-14, and the net of ``clock_spine_5`` (51 um of M5 and one load) was extracted at 6.2 fF against 10.7 fF estimated, while that of ``clock_spine_6`` (101 um of M5 and two loads) matched its estimate (22.9 against 22.4 fF). A per-layer estimate cannot follow such spread, which points to the neighbours that each trunk wire is given. The same cause moved the skew past its limit, put the mean clock arrival 37 ps from its estimate in the RC check, and left the worst RC path (``staging_head[0]`` to ``request_codeword[54]``, through a chain of four repeaters whose nets were extracted up to 36% above their estimate) at -11.76%. A trunk under a rule of its own (wider spacing on M6 and M7) with its own fitted values was not tried in this session.
+The tree stage built nearly the same tree as in route-13 (branch means 697.5 to 737.6 ps estimated at SS, against 697.5 to 736.2 ps), but the extracted tree came out 24 ps faster on the mean and 9 ps wider. The trunk's nets are routed on the layers and lengths of their global routes (``clock_trunk_4``: 185 um of M7 on the global route, 183 um routed), yet their extracted capacitance moves from build to build and from net to net on the same layer: ``clock_trunk_4`` was extracted at 43.1 fF in route-13 and 32.5 fF in route-14, and the net of ``clock_spine_5`` (51 um of M5 and one load) was extracted at 6.2 fF against 10.7 fF estimated, while that of ``clock_spine_6`` (101 um of M5 and two loads) matched its estimate (22.9 against 22.4 fF). A per-layer estimate cannot follow such spread, and the extraction shows its source in the neighbours that each trunk wire is given. In route-13, 26.2 fF of the 38.9 fF of wire on ``clock_trunk_4``'s net was coupling, 11.2 fF of it to one signal net (``net5714``) routed beside the trunk; in route-14 the same net carried 5.9 fF of coupling in all (route SPEF of each build)::
+
+    *D_NET *39066 0.0388654          (route-13, clock_trunk_4_net)
+    28 *20948:24 *39066:24 0.00774875
+    29 *20948:24 *39066:61 0.00346941 The same cause moved the skew past its limit, put the mean clock arrival 37 ps from its estimate in the RC check, and left the worst RC path (``staging_head[0]`` to ``request_codeword[54]``, through a chain of four repeaters whose nets were extracted up to 36% above their estimate) at -11.76%. A trunk under a rule of its own (wider spacing on M6 and M7) with its own fitted values was not tried in this session.
 
 Not checked
 -----------
