@@ -66,7 +66,7 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 
 ## Open items
 
-- The clock trunk: its nets keep the layers and lengths of their global routes, but their extracted capacitance moves from build to build and from net to net on one layer (`clock_trunk_4` 43.1 fF after detailed routing in route-13, 32.5 fF in route-14). This moved route-14's skew to 86.3 ps at SS, its mean clock arrival 37.0 ps below the estimate, and the scan links' FF hold by up to 43 ps from global to detailed routing. A trunk under a rule of its own, wider spacing on M6 and M7 with fitted values of its own, was not tried.
+- The clock trunk: its nets keep the layers and lengths of their global routes, but their extracted capacitance moves from build to build with the signal wires that the router puts beside them (`clock_trunk_4` 43.1 fF after detailed routing in route-13, 11.2 fF of it coupling to one signal net, and 32.5 fF in route-14). This moved route-14's skew to 86.3 ps at SS, its mean clock arrival 37.0 ps below the estimate, and the scan links' FF hold by up to 43 ps from global to detailed routing. A trunk under a rule of its own, wider spacing on M6 and M7 with fitted values of its own, was not tried.
 - Requirement 7: the global-route margins are 40 ps for setup and 35 ps for hold, from the largest losses measured (route-13 35.6 ps, route-14 31.7 ps). The hold margin added 3,538 hold buffers at global route in route-15, which was stopped after detailed routing, so no full build has been made with it.
 - Requirement 6 on route-14: 2.38% mean, one path at -11.76%, with the route-2 fit that passed on route-13.
 - The RC file is the route-2 fit, whose V1 and V2 values (24.7 and 28.7 ohm) are effective rather than physical. A fit with every via at the platform's value was tried on five builds and not adopted, since no build was made with it (runs/rc-fit.rst).
