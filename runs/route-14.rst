@@ -162,7 +162,31 @@ The tree stage built nearly the same tree as in route-13 (branch means 697.5 to 
 
     *D_NET *39066 0.0388654          (route-13, clock_trunk_4_net)
     28 *20948:24 *39066:24 0.00774875
-    29 *20948:24 *39066:61 0.00346941 The same cause moved the skew past its limit, put the mean clock arrival 37 ps from its estimate in the RC check, and left the worst RC path (``staging_head[0]`` to ``request_codeword[54]``, through a chain of four repeaters whose nets were extracted up to 36% above their estimate) at -11.76%. A trunk under a rule of its own (wider spacing on M6 and M7) with its own fitted values was not tried in this session.
+    29 *20948:24 *39066:61 0.00346941
+
+In the SS SPEF of the hand-off views (fF, total with coupling, read by a throwaway script), coupling is most of the capacitance of the long trunk and spine nets, and it moves between two builds of the same tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - route-13 total / coupling
+     - route-14 total / coupling
+   * - ``clock_trunk_3_net``
+     - 22.8 / 19.7
+     - 17.3 / 13.8
+   * - ``clock_trunk_4_net``
+     - 39.3 / 27.0
+     - 28.8 / 5.6
+   * - ``clock_spine_5_net``
+     - 4.1 / 0.1
+     - 4.1 / 0.1
+   * - ``clock_spine_6_net``
+     - 16.8 / 12.6
+     - 17.5 / 12.8
+   * - ``clock_spine_7_net``
+     - 18.1 / 13.2
+     - 20.1 / 15.0 The same cause moved the skew past its limit, put the mean clock arrival 37 ps from its estimate in the RC check, and left the worst RC path (``staging_head[0]`` to ``request_codeword[54]``, through a chain of four repeaters whose nets were extracted up to 36% above their estimate) at -11.76%. A trunk under a rule of its own (wider spacing on M6 and M7) with its own fitted values was not tried in this session.
 
 Not checked
 -----------
