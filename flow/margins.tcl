@@ -12,8 +12,9 @@ set margin(cts,setup) 40
 set margin(cts,hold) 20
 # Global to detailed routing lost 26.6 ps of setup in route-12 and 35.6 ps in route-13, and 31.7 ps
 # of FF hold in route-14. Most of route-13's setup loss lay on one net behind a port input,
-# extracted at 25.0 fF against 19.6 fF estimated. The hold loss is largest on scan links whose
-# launching branch of the tree is estimated slow.
+# extracted at 25.0 fF against 19.6 fF estimated. The hold loss is largest on a scan link whose
+# launching branch of the tree is estimated slow, and it rose with the margin (35.9 ps in route-15,
+# stopped after detailed routing), so the margin is not raised further.
 set margin(global_route,setup) 40
 set margin(global_route,hold) 35
 # route-4 lost 13.8 ps of setup from the ECO's timing to the sign-off, over the 10 ps then set

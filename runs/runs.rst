@@ -196,3 +196,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 0
      - 53,805
      - 34,771
+   * - route-15
+     - b22e4d1
+     - detailed route, stopped in the ECO
+     - +0.023
+     - 0
+     - -0.002 (FF)
+     - 0
+     - 0
+     - 
+     - 
