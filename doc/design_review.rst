@@ -135,7 +135,7 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C6
      - Placement setup lost up to 151 ps to the tree, over its 110 ps margin.
      - low
-     - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route margins are set from the largest losses measured, 40 ps for setup (35.6 ps in route-13) and 35 ps for hold (31.7 ps in route-14).
+     - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route margins are set from the largest losses of full runs, 40 ps for setup (35.6 ps in route-13) and 35 ps for hold (31.7 ps in route-14). The hold loss follows the margin (35.9 ps in route-15) because of finding C12, which stays open.
      - ``make stage-margins`` over the runs in ``MARGIN_RUNS`` (runs/stage_slack.csv)
    * - C7
      - Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes. Once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit (24 pins in route-8, 146 in route-11), and they carried the RC check's worst paths.
@@ -166,4 +166,4 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
      - The trunk's nets keep the layers and lengths of their global routes, but their extracted capacitance moves between builds and between nets on one layer (``clock_trunk_4`` 43.1 fF in route-13 and 32.5 fF in route-14 after detailed routing), with the signal wires that the router puts beside them (11.2 fF of coupling from one net in route-13). Nearly the same tree gave 77.4 ps of skew at SS in route-13 and 86.3 ps in route-14 (limit 80), and a scan link lost 43 ps of FF hold from global to detailed routing, because its launching branch was estimated 26 ps late relative to its capturing one.
      - high
      - Open. The global-route hold margin is raised to 35 ps to cover the loss. A trunk routed under a rule of its own, with fitted values of its own, was not tried.
-     - run route-14 (skew check, RC check clock arrival 37.0 ps below the estimate)
+     - runs route-14 (skew check, RC check clock arrival 37.0 ps below the estimate) and route-15 (35 ps margin, 35.9 ps lost at the same scan link)

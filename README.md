@@ -10,7 +10,7 @@ The picture is the routed strip of run route-13, 83.4 um by 813.0 um, north at t
 
 Run route-13, a clean build of commit 108156e, gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and its scan shift, four-state reset, skew, SLVT and RC checks pass. Requirement 6 holds on it (RC check 1.74% mean, no path over 10%). It is release 1.0, and the figures below are its own. The block is still not signed off in full. Route-13 lost 35.6 ps of setup from global to detailed routing against the 30 ps margin it was built with, so requirement 7 failed on it.
 
-The next build, route-14 (commit 87feafb), held the setup margins to the end of each stage and moved the `scan_in` port buffers into stitching. It also gave SIGNOFF PASS, and global to detailed routing lost only 18.2 ps of setup, but three of the project's checks failed on it: core clock skew at SS (86.3 ps against 80), the RC check (one path at -11.76%) and its own global-route hold loss (31.7 ps against the 30 ps margin). Nearly the same tree as route-13's came out 24 ps faster and 9 ps wider once routed, because the extracted capacitance of the trunk's nets moves from build to build (runs/route-14.rst). The global-route hold margin is now 35 ps, which covers every loss in the table, but no full build has been made with it. The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
+The next build, route-14 (commit 87feafb), held the setup margins to the end of each stage and moved the `scan_in` port buffers into stitching. It also gave SIGNOFF PASS, and global to detailed routing lost only 18.2 ps of setup, but three of the project's checks failed on it: core clock skew at SS (86.3 ps against 80), the RC check (one path at -11.76%) and its own global-route hold loss (31.7 ps against the 30 ps margin). Nearly the same tree as route-13's came out 24 ps faster and 9 ps wider once routed, because the extracted capacitance of the trunk's nets moves from build to build (runs/route-14.rst). Route-15 raised the global-route hold margin to 35 ps and was stopped after detailed routing: its hold loss rose with the margin to 35.9 ps at the same scan link, so the stage margins stay open after three attempts, limited by the trunk's extraction. The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -35,7 +35,7 @@ The next build, route-14 (commit 87feafb), held the setup margins to the end of 
 | R_RDY latency | at most 6 cycles | 5, or 6 with one ready-low cycle (bench rrdy_latency) | bench, every landing |
 | Cells | about 48,000 | 38,307 after synthesis, 53,701 routed with tree, hold and repair buffers, of which 11,807 hold buffers | route-13, 108156e |
 | RC fit (requirement 6) | 3% mean, 10% any path | 1.74% mean, worst -8.97%, no path over 10%, on the build made with the file, extracted at the platform's vias (route-2 fit, runs/rc-fit.rst) | route-13, 108156e |
-| Stage margins (requirement 7) | each margin covers its loss over three full runs | route-13 lost 35.6 ps of global-route setup against the 30 ps it was built with; the present margins (40 ps setup, 35 ps hold at global route) cover every loss of route-8, route-12, route-13 and route-14, but no full build has been made with them | runs/stage_slack.csv |
+| Stage margins (requirement 7) | each margin covers its loss over three full runs | missed in three attempts: route-13 lost 35.6 ps of global-route setup (margin 30), route-14 31.7 ps of FF hold (margin 30), route-15 35.9 ps (margin 35, no sign-off); the present margins (40 ps setup, 35 ps hold at global route) cover every loss of the four full runs route-8, route-12, route-13 and route-14 | runs/stage_slack.csv, runs/route-15.rst |
 
 ## Use
 
@@ -67,7 +67,7 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 ## Open items
 
 - The clock trunk: its nets keep the layers and lengths of their global routes, but their extracted capacitance moves from build to build with the signal wires that the router puts beside them (`clock_trunk_4` 43.1 fF after detailed routing in route-13, 11.2 fF of it coupling to one signal net, and 32.5 fF in route-14). This moved route-14's skew to 86.3 ps at SS, its mean clock arrival 37.0 ps below the estimate, and the scan links' FF hold by up to 43 ps from global to detailed routing. A trunk under a rule of its own, wider spacing on M6 and M7 with fitted values of its own, was not tried.
-- Requirement 7: the global-route margins are 40 ps for setup and 35 ps for hold, from the largest losses measured (route-13 35.6 ps, route-14 31.7 ps). The hold margin added 3,538 hold buffers at global route in route-15, which was stopped after detailed routing, so no full build has been made with it.
+- Requirement 7: the global-route margins are 40 ps for setup and 35 ps for hold, from the largest losses of full runs (route-13 35.6 ps, route-14 31.7 ps), and `make stage-margins` passes on those four runs. Route-15, built with them and stopped after detailed routing, added 3,538 hold buffers at global route and still lost 35.9 ps of hold at the scan link that the trunk's estimate misjudges, so no build has met requirement 7 with its own margins.
 - Requirement 6 on route-14: 2.38% mean, one path at -11.76%, with the route-2 fit that passed on route-13.
 - The RC file is the route-2 fit, whose V1 and V2 values (24.7 and 28.7 ohm) are effective rather than physical. A fit with every via at the platform's value was tried on five builds and not adopted, since no build was made with it (runs/rc-fit.rst).
 - Hold buffers: 11,807 in route-13 (8,975 on scan inputs) and 11,927 in route-14, most of them set by the global-route hold margin, whose loss comes from the trunk above.
