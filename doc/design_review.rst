@@ -165,5 +165,5 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C12
      - The trunk's nets keep the layers and lengths of their global routes, but their extracted capacitance moves between builds and between nets on one layer (``clock_trunk_4`` 43.1 fF in route-13 and 32.5 fF in route-14 after detailed routing), with the signal wires that the router puts beside them (11.2 fF of coupling from one net in route-13). Nearly the same tree gave 77.4 ps of skew at SS in route-13 and 86.3 ps in route-14 (limit 80), and a scan link lost 43 ps of FF hold from global to detailed routing, because its launching branch was estimated 26 ps late relative to its capturing one.
      - high
-     - Open. The global-route hold margin is raised to 35 ps to cover the loss. A trunk routed under a rule of its own, with fitted values of its own, was not tried.
+     - Open. Raising the global-route hold margin to 35 ps raised the loss with it (route-15). A trunk routed under a rule of its own, with fitted values of its own, was not tried.
      - runs route-14 (skew check, RC check clock arrival 37.0 ps below the estimate) and route-15 (35 ps margin, 35.9 ps lost at the same scan link)
