@@ -336,3 +336,39 @@ An output has 1000 - 400 - 30 = 570 ps on the PCS side and 1000 - 450 - 30 = 520
 The port budgets count from the mean arrival of their clock at the registers (``at_mean_arrival`` in the constraints). The timer gives a port path no reconvergence credit between the reference register and the port register, so besides the offset of the port register from the mean, the 5% derates on both whole clock latencies stay in the path: an input at FF asks for about a tenth of the latency (50 ps at 500 ps) of hold delay beyond the offset and the 8 ps of hold uncertainty, and a lower insertion delay lowers it. The offset is aimed within 30 ps, which the rows above include, against the sign-off check's bar of 5% of the period (50 ps at 1 GHz). A port register clocked early loses that much on its inputs and one clocked late loses it on its outputs. Without the derates an input would reach a register clocked at the mean 9.5 ps after its hold requirement at FF (minimum input delay 0, 8 ps hold uncertainty). With them, the PCS data inputs of route-5 would miss hold by 80 to 93 ps without their buffers and carry 8 to 12 hold buffers each (estimate from the final database with the buffers' own delay taken out). An output register clocked 30 ps ahead of the mean still holds its output 12 ps beyond the hold requirement at FF. Port registers are meant to be clocked between 30 ps ahead of the mean and about 10 ps after it. The sign-off allows 50 ps either way, and in route-13 the earliest is 40.9 ps ahead at SS. The registers behind the inputs have taps of their own, balanced 15 ps ahead of the other branches at SS, which takes that much hold delay off each input path. Aimed 25 ps ahead, the port registers of route-12 came out between 44.8 ps ahead of the mean and 9.9 ps after it once extracted, close to the check's 50 ps at the early end and 20 ps short of their setup on the ready inputs, so the lead was cut to 15 ps.
 
 All paths close at SS in LVT with at least 330 ps to spare, which also covers a launch-to-capture skew of up to 80 ps. The macro read takes about 360 ps and the 400 um hop to the middle about 350 ps, less than the logic rows. The decoder and the credit check are the tightest paths, at about 640 and 670 ps. Mapped without the 600 ps push they land at about 750 and 780 ps and still close. With SLVT allowed they reach about 480 and 500 ps from clock to register, and the SLVT share is best spent on them. The ports keep 367 ps or more at a 30 ps offset. They are bounded by the offset rule and by input hold rather than by setup.
+
+Stage margins
+-------------
+
+Each stage repairs setup and hold to a margin, and the margin must cover the slack lost from the end of that stage to the next timing (placement to the tree before its repair, the tree to global route before its repair, global to detailed routing, the ECO to the sign-off). Hold repair is given the stage's setup margin too, so that it cannot spend it. The losses are measured on full builds made with the present RC file, recorded in runs/stage_slack.csv, and judged by ``make stage-margins``. Setup is read at SS and hold at FF, as worst slack before and after.
+
+.. list-table:: Margins of flow/margins.tcl against the largest loss of route-8, route-12, route-13 and route-14 (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Largest setup loss
+     - Hold margin
+     - Largest hold loss
+   * - placement
+     - 155
+     - 131.2 (route-12, route-13, route-14)
+     - 
+     - 
+   * - tree
+     - 40
+     - 22.3 (route-12, route-13)
+     - 20
+     - 18.0 (route-12, route-13)
+   * - global route
+     - 40
+     - 35.6 (route-13)
+     - 35
+     - 31.7 (route-14)
+   * - detailed route and ECO
+     - 15
+     - 1.2 (route-12)
+     - 8
+     - 0.0
+
+The global-route hold loss falls on scan links whose launching branch of the tree is estimated late, and route-15, built with the 35 ps margin and stopped after detailed routing, lost 35.9 ps there. That loss follows the estimate of the clock trunk and not the margin, so the global-route hold margin does not meet requirement 7 on a build of its own yet (design review C12).
