@@ -340,7 +340,7 @@ All paths close at SS in LVT with at least 330 ps to spare, which also covers a 
 Stage margins
 -------------
 
-Each stage repairs setup and hold to a margin, and the margin must cover the slack lost from the end of that stage to the next timing (placement to the tree before its repair, the tree to global route before its repair, global to detailed routing, the ECO to the sign-off). Hold repair is given the stage's setup margin too, so that it cannot spend it. The losses are measured on full builds made with the present RC file, recorded in runs/stage_slack.csv, and judged by ``make stage-margins``. Setup is read at SS and hold at FF, as worst slack before and after.
+Each stage repairs setup and hold to a margin, and the margin must cover the slack lost from the end of that stage to the next timing (placement to the tree before its repair, the tree to global route before its repair, global to detailed routing, the ECO to the sign-off). At the tree and at global route, hold repair is given the stage's setup margin too, so that it cannot spend it. The losses are measured on full builds made with the present RC file, recorded in runs/stage_slack.csv, and judged by ``make stage-margins``. Setup is read at SS and hold at FF, as worst slack before and after.
 
 .. list-table:: Margins of flow/margins.tcl against the largest loss of route-8, route-12, route-13 and route-14 (ps)
    :header-rows: 1
