@@ -85,7 +85,7 @@ Three of the project's checks failed::
     rc check: mean register clock arrival 678.5 ps extracted, 715.4 ps on the global routes (+37.0)
     global_route  hold  30.0  31.7  (route-14 against the margin it was built with)
 
-The scan shift through all 21 chains, the four-state reset check, the SLVT share (4.0%) and the FF skew (79.2 ps) passed.
+The scan shift through all 21 chains, the four-state reset check, the SLVT share (4.0%) and the FF skew (79.2 ps) passed. The layout picture of its final database is runs/route-14.png (``scripts/layout_picture.py`` on its final DEF).
 
 .. list-table::
    :header-rows: 1
