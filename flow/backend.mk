@@ -16,9 +16,12 @@ gds: build/final/final.gds
 views: build/views/penola_fcx.lef $(foreach corner,$(VIEW_CORNERS),build/views/penola_fcx_$(corner).lib) \
        build/views/penola_fcx.gds build/views/sdc.stamp
 
+# estimate values read by every stage after the tree
+FLOW_RC := flow/layer_rc.tcl flow/layer_rc_ff.tcl flow/trunk_rc.tcl
+
 # clock tree
 build/cts/inputs.md5: build/stitch/stitch.odb build/stitch/chains.txt build/kit/kit.tcl flow/load.tcl flow/cts.tcl \
-		flow/layer_rc.tcl flow/margins.tcl $(FLOW_SDC) FORCE
+		$(FLOW_RC) flow/margins.tcl $(FLOW_SDC) FORCE
 	$(call stamp)
 
 build/cts/cts.odb: build/cts/inputs.md5
@@ -27,7 +30,7 @@ build/cts/cts.odb: build/cts/inputs.md5
 # global route
 # The stage fails on overflow, or when timing after repair is too far off for detailed routing.
 build/route/global_inputs.md5: build/cts/cts.odb flow/load.tcl flow/global_route.tcl \
-		flow/layer_rc.tcl flow/margins.tcl $(FLOW_SDC) FORCE
+		$(FLOW_RC) flow/margins.tcl $(FLOW_SDC) FORCE
 	$(call stamp)
 
 build/route/global.odb: build/route/global_inputs.md5
@@ -43,7 +46,7 @@ build/route/route.odb: build/route/detail_inputs.md5
 
 # ECO on the routed database: slew, hold and setup repair on extracted parasitics, then the
 # changed nets are routed again
-build/eco/inputs.md5: build/route/route.odb flow/load.tcl flow/eco.tcl flow/kit_vias.tcl flow/layer_rc.tcl \
+build/eco/inputs.md5: build/route/route.odb flow/load.tcl flow/eco.tcl flow/kit_vias.tcl $(FLOW_RC) \
 		flow/margins.tcl $(FLOW_SDC) FORCE
 	$(call stamp)
 

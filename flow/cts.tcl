@@ -244,7 +244,7 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-estimate_parasitics -placement
+estimate_wires placement
 set tree_cells [lsearch -all -inline -regexp $kit(clock_cells) {^BUFx(4|8|12f|16f)_}]
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $tree_cells -root_buf [$buffer_master getName] \
     -sink_clustering_enable -repair_clock_nets
@@ -494,13 +494,13 @@ puts "scan chains by leaf: $relinked links changed, links across leaves $links_b
 
 # electrical repair of the new links, as at stitching, since an unbuffered long link also slows
 # the functional loads of the flop output it shares
-estimate_parasitics -placement
+estimate_wires placement
 repair_design
 
 # port budgets from the built tree
 # The SDC finds the registers' mean clock arrival when it is read, so the wires are estimated first.
 set ::clock_tree_built 1
-estimate_parasitics -placement
+estimate_wires placement
 read_sdc constraints/penola_fcx_flow.sdc
 report_clock_skew
 
@@ -606,7 +606,7 @@ for {set round 1} {$round <= 5} {incr round} {
     puts [format "balance round %d: target %.1f ps, branch means %.1f to %.1f ps, stage %.1f ps, %d branches delayed" \
         $round $target [tcl::mathfunc::min {*}$all_means] [tcl::mathfunc::max {*}$all_means] $stage_delay [llength $changes]]
     if {[llength $changes] == 0} break
-    estimate_parasitics -placement
+    estimate_wires placement
     register_arrivals
     foreach change $changes {
         lassign $change registers before stages
@@ -615,6 +615,16 @@ for {set round 1} {$round <= 5} {incr round} {
     }
 }
 report_clock_skew
+
+# trial global route
+# Repair after the tree runs on global-route parasitics. On the placement estimate, links between
+# clock leaves lost up to 43 ps of FF hold to the global route (route-16), so the tree stage's hold
+# margin had to buffer every scan link.
+set_global_routing_layer_adjustment $kit(min_layer)-$kit(max_layer) 0.25
+pin_access
+global_route -congestion_iterations 50
+estimate_wires global_routing
+read_sdc constraints/penola_fcx_flow.sdc
 report_stage_slack "cts before repair"
 
 # repair after the tree
@@ -622,10 +632,12 @@ repair_design -slew_margin $margin(cts,slew) -cap_margin $margin(cts,slew)
 repair_timing -setup -setup_margin $margin(cts,setup) -repair_tns 100 -skip_gate_cloning
 # Hold repair keeps only the setup slack that it is given. Without -setup_margin it spent the
 # margin that setup repair had just made (route-13: 41.7 ps after setup repair, 2.5 ps after hold).
-repair_timing -hold -hold_margin $margin(cts,hold) -setup_margin $margin(cts,setup)
+repair_hold -hold_margin $margin(cts,hold) -setup_margin $margin(cts,setup)
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
-estimate_parasitics -placement
+estimate_wires global_routing
 check_clock_pins "cts"
 write_db build/cts/cts.odb
 

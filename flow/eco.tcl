@@ -10,13 +10,20 @@ read_flow_constraints
 set block [ord::get_db_block]
 
 # extracted parasitics
+# Extraction rewrites every wire in the database and drops the detailed router's patches, which the
+# router would then find as violations all over the block (run eco-1). The routed database is
+# therefore timed on the SPEF that the route stage wrote from it, and extracted only once the ECO's
+# database is written.
 define_process_corner -ext_model_index 0 X
-proc extract_and_report {stage} {
-    source flow/kit_vias.tcl
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef build/eco/$stage.spef
-    read_spef -corner ss build/eco/$stage.spef
-    read_spef -corner ff build/eco/$stage.spef
+proc extract_and_report {stage {spef ""}} {
+    if {$spef eq ""} {
+        source flow/kit_vias.tcl
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+        set spef build/eco/$stage.spef
+        write_spef $spef
+    }
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
     # The port budgets count from the registers' mean clock arrival, which the SDC finds when it is
     # read. Read before the extraction, it took a reference 14 ps early on route-4.
     read_sdc constraints/penola_fcx_flow.sdc
@@ -25,7 +32,7 @@ proc extract_and_report {stage} {
     report_tns -min
     report_check_types -max_slew -max_capacitance -violators
 }
-extract_and_report before
+extract_and_report before build/route/route.spef
 
 # placement before the edits
 set before {}
@@ -76,7 +83,7 @@ puts "eco: $port_buffers input port buffers added"
 # wires are also split at 140 um, below the 152 um and 170 um hops that kept their slew.
 repair_design -slew_margin $margin(detail_route,slew) -cap_margin $margin(detail_route,slew) \
     -max_wire_length 140
-repair_timing -hold -hold_margin $margin(detail_route,hold)
+repair_hold -hold_margin $margin(detail_route,hold)
 # Buffer removal took the port buffer off scan_in[20] in route-11, which the sign-off rejects.
 repair_timing -setup -setup_margin $margin(detail_route,setup) -skip_gate_cloning -skip_buffer_removal
 
@@ -118,24 +125,51 @@ if {$changed_cells == 0} {
 }
 
 # routing again
-# Started from a database, the global router writes guides for every net, and the detailed router
-# then routes each net again on top of its old wires (463,615 markers a third of the way through on
-# route-2, with guides kept only on the 94 changed nets). So every signal wire is removed, the
-# guides are kept, and the whole block is routed again.
+# Only the nets that the ECO touched lose their wires: new nets, and nets whose pins changed or whose
+# cells moved or changed master. The global router gives them guides and the detailed router, which
+# leaves a net that is read with wires alone, routes them between the others.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+        dict set touched [$net getName] $net
+    }
+}
 global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
 set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr removed
     }
 }
-puts "eco: wires of $removed nets removed"
+puts "eco: [dict size $touched] nets to route, wires of $removed removed"
 
 # detailed route
-detailed_route -output_drc build/eco/drc.rpt -verbose 1
+# The router stops with DRT-1231 on a pin that has lost its access point next to a moved cell. The
+# net of that pin is then routed again from scratch.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc build/eco/drc.rpt -verbose 1} message]} break
+    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco: wires of [$net getName] removed for the access point of $pin_name"
+}
 set report [open build/eco/drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report

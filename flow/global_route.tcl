@@ -16,7 +16,7 @@ global_route -congestion_iterations 50 -congestion_report_file build/route/conge
 # timing before repair
 # The SDC is read again on the global-route parasitics, so that the port budgets count from the
 # mean clock arrival that these wires give.
-estimate_parasitics -global_routing
+estimate_wires global_routing
 read_sdc constraints/penola_fcx_flow.sdc
 report_stage_slack "global_route before repair"
 
@@ -27,12 +27,12 @@ repair_design -slew_margin $margin(global_route,slew) -cap_margin $margin(global
     -max_wire_length 140
 repair_timing -setup -setup_margin $margin(global_route,setup) -repair_tns 100 -skip_gate_cloning
 # Hold repair keeps the setup margin too (route-13: 30.9 ps after setup repair, 8.6 ps after hold).
-repair_timing -hold -hold_margin $margin(global_route,hold) -setup_margin $margin(global_route,setup)
+repair_hold -hold_margin $margin(global_route,hold) -setup_margin $margin(global_route,setup)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
+estimate_wires global_routing
 
 # reports
 report_stage_slack global_route

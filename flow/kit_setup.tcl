@@ -128,6 +128,67 @@ dict for {name tag} $buffers {
 }
 if {![llength $clock_cells] || ![llength $hold_cells]} { fail "no clock or hold cells for Vt $primary" }
 
+# hold repair cell
+# Hold repair takes the allowed buffer with the most delay per area at FF, read at the input slew
+# and load of a buffer between two neighbouring flops, so that a link that needs a few tens of ps
+# gets them from one cell.
+set hold_slew 10.0
+set hold_load 1.44
+
+proc numbers {text} { return [regexp -all -inline {[-0-9.eE+]+} $text] }
+
+proc table_value {table slew load} {
+    foreach name {index_1 index_2 values} {
+        if {![regexp "$name\\s*\\((\[^)\]*)\\)" $table -> field]} { fail "no $name in a delay table" }
+        set $name [numbers $field]
+    }
+    set lookup {}
+    foreach axis [list $index_1 $index_2] value [list $slew $load] {
+        set low 0
+        while {$low < [llength $axis] - 2 && [lindex $axis $low+1] < $value} { incr low }
+        set x0 [lindex $axis $low]
+        set x1 [lindex $axis $low+1]
+        lappend lookup $low [expr {($value - $x0) / double($x1 - $x0)}]
+    }
+    lassign $lookup row row_fraction column column_fraction
+    set width [llength $index_2]
+    set corners {}
+    foreach r [list $row [expr {$row + 1}]] {
+        foreach c [list $column [expr {$column + 1}]] {
+            lappend corners [lindex $values [expr {$r * $width + $c}]]
+        }
+    }
+    lassign $corners v00 v01 v10 v11
+    set near [expr {$v00 + $column_fraction * ($v01 - $v00)}]
+    set far [expr {$v10 + $column_fraction * ($v11 - $v10)}]
+    return [expr {$near + $row_fraction * ($far - $near)}]
+}
+
+set hold_cell ""
+set hold_ratio 0.0
+foreach vt $vt_list {
+    set invbuf [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_*.lib.gz]
+    if {[llength $invbuf] != 1} { fail "no single FF library for $vt" }
+    set text [read_text [lindex $invbuf 0]]
+    foreach {name offset} [liberty_cells $text] {
+        if {![string match BUF* $name] || [glob_match $dont_use $name]} continue
+        set body [cell_body $text $offset]
+        if {![regexp {\n\s*area\s*:\s*([0-9.]+)} $body -> area]} { fail "no area for $name" }
+        set delays {}
+        foreach edge {cell_rise cell_fall} {
+            if {![regexp "$edge\\s*\\(\[^)\]*\\)\\s*\\{(\[^\}\]*)\\}" $body -> table]} { fail "no $edge for $name" }
+            lappend delays [table_value $table $hold_slew $hold_load]
+        }
+        set ratio [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0 / $area}]
+        if {$ratio > $hold_ratio} {
+            set hold_ratio $ratio
+            set hold_cell $name
+            set hold_delay [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+        }
+    }
+}
+if {$hold_cell eq ""} { fail "no buffer for hold repair" }
+
 # layer limits
 # Signals and clocks stay on M2 to M7, M8 and M9 carry only the grid, M1 only the rails.
 proc layer_number {layer} { return [string range $layer 1 end] }
@@ -156,6 +217,7 @@ puts $channel "set kit(vt_list) [list $vt_list]"
 puts $channel "set kit(dont_use) [list $dont_use]"
 puts $channel "set kit(clock_cells) [list $clock_cells]"
 puts $channel "set kit(hold_cells) [list $hold_cells]"
+puts $channel "set kit(hold_cell) $hold_cell"
 puts $channel "set kit(scan_map) [list $scan_map]"
 puts $channel "set kit(slvt_cap) $slvt_cap"
 puts $channel "set kit(min_layer) $min_layer"
@@ -168,3 +230,4 @@ close $channel
 
 puts "kit_setup: [llength $dont_use] dont-use patterns, [llength $clock_cells] clock cells,\
     [llength $hold_cells] hold cells, [dict size $scan_map] scan twins, layers $min_layer-$max_layer"
+puts [format "kit_setup: hold repair cell %s, %.1f ps at FF, %.1f ps per um2" $hold_cell $hold_delay $hold_ratio]

@@ -27,9 +27,44 @@ proc read_slow_fast_liberty {} {
 proc read_flow_constraints {} {
     read_sdc constraints/penola_fcx_flow.sdc
     source flow/layer_rc.tcl
+    if {[sta::find_scene ff] ne "NULL"} {
+        source flow/layer_rc_ff.tcl
+    }
+    source flow/trunk_rc.tcl
     set_dont_use $::kit(dont_use)
     set_routing_layers -signal $::kit(min_layer)-$::kit(max_layer) \
         -clock $::kit(min_clock_layer)-$::kit(max_layer)
+}
+
+# wire parasitics, placement or global_routing
+# The trunk and spine nets run under twice the spacing, which the per-layer values, fitted on
+# signal wires, do not see, so they are estimated again as placed wires with their own values.
+proc estimate_wires {source} {
+    estimate_parasitics -$source
+    set nets [get_nets -quiet {clock_trunk_*_net clock_spine_*_net}]
+    if {![llength $nets]} return
+    set saved {}
+    foreach scene [sta::scenes] {
+        lappend saved $scene [est::wire_clk_resistance $scene] [est::wire_clk_capacitance $scene]
+    }
+    set_wire_rc -clock -resistance $::trunk_rc(resistance) -capacitance $::trunk_rc(capacitance)
+    foreach net $nets {
+        est::estimate_parasitic_net $net
+    }
+    foreach {scene resistance capacitance} $saved {
+        est::set_h_wire_clk_rc_cmd $scene $resistance $capacitance
+        est::set_v_wire_clk_rc_cmd $scene $resistance $capacitance
+    }
+}
+
+# hold repair with the kit's hold cell alone
+proc repair_hold {args} {
+    set buffers [get_lib_cells -quiet */BUF*]
+    set_dont_use $buffers
+    unset_dont_use [get_lib_cells */$::kit(hold_cell)]
+    repair_timing -hold {*}$args
+    unset_dont_use $buffers
+    set_dont_use $::kit(dont_use)
 }
 
 # Worst setup and hold slack at each loaded corner, one line each, for the stage-margin table. With

@@ -9,14 +9,16 @@
 # covers the largest.
 set margin(place,setup) 155
 set margin(cts,setup) 40
-set margin(cts,hold) 20
-# Global to detailed routing lost 26.6 ps of setup in route-12 and 35.6 ps in route-13, and 31.7 ps
-# of FF hold in route-14. Most of route-13's setup loss lay on one net behind a port input,
-# extracted at 25.0 fF against 19.6 fF estimated. The hold loss is largest on a scan link whose
-# launching branch of the tree is estimated slow, and it rose with the margin (35.9 ps in route-15,
-# stopped after detailed routing), so the margin is not raised further.
+# Most scan links inside one clock leaf keep 15 to 20 ps of FF hold without a buffer, so a hold
+# margin above 15 ps buffers nearly every link (route-16: 20 and 35 ps, 15,524 hold buffers). The
+# hold margins are set from the losses that route-16's databases give with the FF fit and the
+# trunk's own values (runs/hold-1.rst): 13.4 ps from global to detailed routing at a
+# margin of 12 to 15 ps, against 24.4 ps on the estimate that route-16 was built with.
+set margin(cts,hold) 12
+# Global to detailed routing lost 26.6 ps of setup in route-12 and 35.6 ps in route-13. Most of
+# route-13's loss lay on one net behind a port input, extracted at 25.0 fF against 19.6 fF estimated.
 set margin(global_route,setup) 40
-set margin(global_route,hold) 35
+set margin(global_route,hold) 15
 # route-4 lost 13.8 ps of setup from the ECO's timing to the sign-off, over the 10 ps then set
 set margin(detail_route,setup) 15
 set margin(detail_route,hold) 8

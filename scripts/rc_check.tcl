@@ -17,14 +17,27 @@ set path_count 1000
 set mean_limit 3.0
 set path_limit 10.0
 
+# The check of requirement 6 times the worst setup paths at SS. The hold mode times the worst hold
+# paths at FF for the FF fit and judges nothing.
+set mode [expr {[info exists ::env(RC_CHECK_MODE)] ? $::env(RC_CHECK_MODE) : "setup"}]
+if {$mode ni {setup hold}} {
+    error "rc check: RC_CHECK_MODE is $mode, not setup or hold"
+}
+set side [expr {$mode eq "setup" ? "max" : "min"}]
+set scene_args [expr {$mode eq "setup" ? {} : {-scenes ff}}]
+
 # The parasitics come from the routed database's own extraction, so a file older than the database
 # belongs to an earlier route.
 if {[file mtime $spef] < [file mtime $routed_db]} {
     error "rc check: $spef is older than $routed_db"
 }
 
-# slow corner, global-routed database
-read_corner_liberty SS
+# slow corner, or both corners for the hold mode, global-routed database
+if {$mode eq "setup"} {
+    read_corner_liberty SS
+} else {
+    read_slow_fast_liberty
+}
 read_db $global_db
 set ::clock_tree_built 1
 read_flow_constraints
@@ -80,18 +93,18 @@ proc launch_time {launch} {
     if {[dict exists $launch time]} {
         return [dict get $launch time]
     }
-    return [get_property [dict get $launch pin] arrival_max_[dict get $launch edge]]
+    return [get_property [dict get $launch pin] arrival_${::side}_[dict get $launch edge]]
 }
 
-set found [lrange [find_timing_paths -path_delay max -group_path_count $path_count \
+set found [lrange [find_timing_paths -path_delay $side {*}$scene_args -group_path_count $path_count \
     -endpoint_path_count 1 -sort_by_slack] 0 [expr {$path_count - 1}]]
 if {[llength $found] < $path_count} {
-    error "rc check: [llength $found] setup paths found, $path_count needed"
+    error "rc check: [llength $found] $mode paths found, $path_count needed"
 }
 set paths {}
 foreach path_end $found {
     set points [get_property $path_end points]
-    set search [list find_timing_paths -path_delay max]
+    set search [list find_timing_paths -path_delay $side {*}$scene_args]
     set first [get_property [lindex $points 0] pin]
     foreach point $points {
         set pin [get_property $point pin]
@@ -117,7 +130,7 @@ foreach path $paths {
 }
 
 # the same paths on the global-route estimate
-estimate_parasitics -global_routing
+estimate_wires global_routing
 set results {}
 set missing 0
 foreach path $extracted {
@@ -189,6 +202,10 @@ puts [format "rc check: mean register clock arrival %.1f ps extracted, %.1f ps o
     $clock_extracted $clock_global [expr {$clock_global - $clock_extracted}]]
 puts "rc check: table in $report_file"
 
+if {$mode eq "hold"} {
+    puts "rc check: hold mode, table only"
+    exit
+}
 set failed {}
 if {[llength $results] < $path_count} {
     lappend failed "[llength $results] of $path_count paths compared"

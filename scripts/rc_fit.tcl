@@ -12,7 +12,12 @@ set global_db [input_file RC_FIT_GLOBAL build/route/global.odb]
 set spef [input_file RC_FIT_SPEF build/route/route.spef]
 set table_file [expr {[info exists ::env(RC_FIT_TABLE)] ? $::env(RC_FIT_TABLE) : "build/rcfit/net_lengths.csv"}]
 
-read_corner_liberty SS
+# The setup fit reads the worst setup paths at SS, the hold fit the worst hold paths at FF.
+set check [expr {[info exists ::env(RC_FIT_CHECK)] ? $::env(RC_FIT_CHECK) : "setup"}]
+if {$check ni {setup hold}} {
+    error "rc fit: RC_FIT_CHECK is $check, not setup or hold"
+}
+read_corner_liberty [expr {$check eq "setup" ? "SS" : "FF"}]
 read_db $global_db
 set ::clock_tree_built 1
 read_flow_constraints
@@ -20,13 +25,18 @@ if {![grt::have_routes]} {
     error "rc fit: $global_db holds no global routes"
 }
 
-# nets of the worst setup paths on extracted parasitics
+# nets of the worst paths on extracted parasitics
 read_spef $spef
 set path_pins {}
-set found [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+set found [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack]
+if {[llength $found] < 1000} {
+    error "rc fit: [llength $found] $check paths found, 1000 needed"
+}
 foreach path_end [lrange $found 0 999] {
     foreach point [get_property $path_end points] {
-        lappend path_pins [get_property $point pin]
+        set pin [get_property $point pin]
+        if {$pin ne "NULL"} { lappend path_pins $pin }
     }
 }
 set critical {}
