@@ -125,51 +125,24 @@ if {$changed_cells == 0} {
 }
 
 # routing again
-# Only the nets that the ECO touched lose their wires: new nets, and nets whose pins changed or whose
-# cells moved or changed master. The global router gives them guides and the detailed router, which
-# leaves a net that is read with wires alone, routes them between the others.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
-        dict set touched [$net getName] $net
-    }
-}
+# Every signal wire is removed, the guides are kept, and the whole block is routed again. Routing
+# only the touched nets between the old wires did not converge on route-16 (run eco-2): 758 spacing
+# violations on M1 and M2 stood after two passes of 15 minutes each, and the router then stopped
+# on a pin without an access point (DRT-1231).
 global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
 set removed 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr removed
     }
 }
-puts "eco: [dict size $touched] nets to route, wires of $removed removed"
+puts "eco: wires of $removed nets removed"
 
 # detailed route
-# The router stops with DRT-1231 on a pin that has lost its access point next to a moved cell. The
-# net of that pin is then routed again from scratch.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc build/eco/drc.rpt -verbose 1} message]} break
-    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        error $message
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "eco: wires of [$net getName] removed for the access point of $pin_name"
-}
+detailed_route -output_drc build/eco/drc.rpt -verbose 1
 set report [open build/eco/drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
