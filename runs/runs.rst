@@ -216,3 +216,33 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 0
      - 57,395
      - 35,033
+   * - hold-1
+     - 465eff0 (route-16's databases, scripts not kept)
+     - analysis of route-16's hold buffers and losses, hold and trunk fits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-2
+     - b0e9c22
+     - ECO on route-16, stopped in detailed route (DRT-1231)
+     - +0.020 before the ECO
+     - 0
+     - +0.008 (FF) before the ECO
+     - 
+     - 758 (unfinished)
+     - 
+     - 
+   * - cts-2
+     - b0e9c22
+     - global route, from route-16's stitched database
+     - +0.039
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 
+     - 
+     - 
