@@ -47,10 +47,11 @@ stage-slack:
 		build/signoff/penola_fcx/report.json
 
 # every stage margin against its recorded loss, over at least three runs
-# The losses are judged on the full runs built with the per-layer RC now in flow/layer_rc.tcl, the
-# route-2 fit with clock wires on M5. Route-2 and route-4 were built with the platform's values,
-# route-5 with a fitted clock wire and route-11 with another fit, whose estimates part from
-# extraction differently at every stage (route-11's by 7% on the worst paths).
-MARGIN_RUNS := route-8 route-12 route-13 route-14 route-16
+# The losses are judged on the full runs built with the present estimate files (flow/layer_rc.tcl,
+# flow/layer_rc_ff.tcl, flow/trunk_rc.tcl), clock estimate and margins. Route-8 to route-16 were
+# built without the FF and trunk fits and with hold margins of 20 to 35 ps, and route-17 with the
+# FF fit on the clock nets as well and a global-route hold margin of 15 ps (runs/route-17.rst), so
+# no run is listed yet.
+MARGIN_RUNS :=
 stage-margins:
 	python3 scripts/stage_margins.py check runs/stage_slack.csv flow/margins.tcl $(MARGIN_RUNS)

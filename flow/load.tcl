@@ -37,18 +37,28 @@ proc read_flow_constraints {} {
 }
 
 # wire parasitics, placement or global_routing
-# The trunk and spine nets run under twice the spacing, which the per-layer values, fitted on
-# signal wires, do not see, so they are estimated again as placed wires with their own values.
+# Clock nets are estimated as placed wires on the clock wire values, as the tree stage balances
+# them. On global routes the FF fit, made on hold-path nets, put the clock nets at FF up to 48 ps
+# early (route-17). The trunk and spine nets run under twice the spacing, which the per-layer values
+# do not see, so they get values of their own.
 proc estimate_wires {source} {
     estimate_parasitics -$source
-    set nets [get_nets -quiet {clock_trunk_*_net clock_spine_*_net}]
-    if {![llength $nets]} return
+    set trunk {}
+    foreach net [get_nets *] {
+        if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
+        if {[regexp {^clock_(trunk|spine)_[0-9]+_net$} [get_full_name $net]]} {
+            lappend trunk $net
+        } elseif {$source ne "placement"} {
+            est::estimate_parasitic_net $net
+        }
+    }
+    if {![llength $trunk]} return
     set saved {}
     foreach scene [sta::scenes] {
         lappend saved $scene [est::wire_clk_resistance $scene] [est::wire_clk_capacitance $scene]
     }
     set_wire_rc -clock -resistance $::trunk_rc(resistance) -capacitance $::trunk_rc(capacitance)
-    foreach net $nets {
+    foreach net $trunk {
         est::estimate_parasitic_net $net
     }
     foreach {scene resistance capacitance} $saved {

@@ -9,16 +9,21 @@
 # covers the largest.
 set margin(place,setup) 155
 set margin(cts,setup) 40
-# Most scan links inside one clock leaf keep 15 to 20 ps of FF hold without a buffer, so a hold
-# margin above 15 ps buffers nearly every link (route-16: 20 and 35 ps, 15,524 hold buffers). The
-# hold margins are set from the losses that route-16's databases give with the FF fit and the
-# trunk's own values (runs/hold-1.rst): 13.4 ps from global to detailed routing at a
-# margin of 12 to 15 ps, against 24.4 ps on the estimate that route-16 was built with.
+# Most scan links inside one clock leaf keep 14 to 20 ps of FF hold without a buffer, so a hold
+# margin above about 15 ps buffers nearly every link (route-16: 20 and 35 ps, 15,524 hold
+# buffers). Since the tree stage repairs on a trial global route it lost 4.8 ps of FF hold to the
+# global route in route-17 and 1.1 ps in run cts-3.
 set margin(cts,hold) 12
-# Global to detailed routing lost 26.6 ps of setup in route-12 and 35.6 ps in route-13. Most of
-# route-13's loss lay on one net behind a port input, extracted at 25.0 fF against 19.6 fF estimated.
+# Global to detailed routing lost 26.6 ps of setup in route-12, 35.6 ps in route-13 and 27.7 ps in
+# route-17. Most of route-13's loss lay on one net behind a port input, extracted at 25.0 fF
+# against 19.6 fF estimated.
 set margin(global_route,setup) 40
-set margin(global_route,hold) 15
+# Route-17, built at 15 ps, lost 38.5 ps of FF hold at global route, 17.6 ps register to register:
+# the FF fit also made the clock nets early at FF. With the clock nets estimated as placed wires,
+# route-17's own databases give 21.6 ps (runs/route-17.rst), which this margin covers. It lies above
+# the links inside one leaf, so most of them get a buffer again (8,685 hold buffers at global
+# route in run cts-3).
+set margin(global_route,hold) 22
 # route-4 lost 13.8 ps of setup from the ECO's timing to the sign-off, over the 10 ps then set
 set margin(detail_route,setup) 15
 set margin(detail_route,hold) 8

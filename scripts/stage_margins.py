@@ -135,14 +135,15 @@ def read_margins(path):
 def check(csv_path, margins_path, runs):
     # Only full runs count, that is runs that reached the sign-off.
     recorded = read_rows(csv_path)
+    if not runs:
+        fail("no runs named; the table is judged on the runs built with the present RC files and margins")
     missing = [run for run in runs if run not in [row["run"] for row in recorded]]
     if missing:
         fail(f"{csv_path} has no row for {', '.join(missing)}")
     rows = [row for row in recorded if row.get("signoff_setup") and row.get("signoff_hold")]
-    if runs:
-        rows = [row for row in rows if row["run"] in runs]
-        if len(rows) < len(runs):
-            fail("a listed run did not reach the sign-off")
+    rows = [row for row in rows if row["run"] in runs]
+    if len(rows) < len(runs):
+        fail("a listed run did not reach the sign-off")
     print(f"stage margins: {len(rows)} full runs of {len(recorded)} recorded: {' '.join(row['run'] for row in rows)}")
     margins = read_margins(margins_path)
     failed = []
