@@ -246,3 +246,23 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 
      - 
      - 
+   * - route-17
+     - b0e9c22, ECO of 5ed424a
+     - sign-off, SIGNOFF PASS; stage margins missed (global-route hold 38.5 ps lost, margin 15)
+     - +0.012
+     - 0
+     - +0.007 (FF)
+     - 0
+     - 0
+     - 44,648
+     - 34,107
+   * - cts-3
+     - d2453a6
+     - global route, from route-17's stitched database
+     - +0.036
+     - 0
+     - +0.022 (FF)
+     - 0
+     - 
+     - 
+     - 
