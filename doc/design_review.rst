@@ -135,8 +135,8 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C6
      - Placement setup lost up to 151 ps to the tree, over its 110 ps margin.
      - low
-     - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route margins are set from the largest losses of full runs, 40 ps for setup (35.6 ps in route-13) and 35 ps for hold (31.7 ps in route-14). The hold loss followed the margin (35.9 ps in route-15) until finding C12 was fixed; route-16, built with these margins, lost 19.8 ps of setup and 24.4 ps of hold at global route.
-     - ``make stage-margins`` over the runs in ``MARGIN_RUNS`` (runs/stage_slack.csv), route-16 among them
+     - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route setup margin is set from the largest loss of full runs, 40 ps (35.6 ps in route-13). The hold margins were 35 ps (31.7 ps lost in route-14) until findings C13 to C16 changed the estimate; they are now 12 ps at the tree and 22 ps at global route, and no full run has been made with them.
+     - ``make stage-margins`` over the runs in ``MARGIN_RUNS`` (runs/stage_slack.csv); route-8 to route-16 passed with the earlier margins, and no run has the present ones yet
    * - C7
      - Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes. Once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit (24 pins in route-8, 146 in route-11), and they carried the RC check's worst paths.
      - high
@@ -167,3 +167,23 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
      - high
      - The tree stage puts the trunk and spine nets under twice the spacing on M2 to M7 at the default widths, the tree builder's own rule for the root nets of its trees, so that no signal wire runs on the next track. Raising the global-route hold margin to 35 ps alone had raised the loss with it (route-15). The estimate takes no account of the spacing and puts the mean register arrival 75 ps late, an offset that is now nearly the same on every branch.
      - run route-16 (register clock arrivals at SS spread over 61.7 ps estimated and 60.3 ps extracted, against 65.0 and 87.3 ps in route-14; FF hold lost from global to detailed routing 24.4 ps against the 35 ps margin; skew check 61.3 ps at SS and 52.3 ps at FF, against 86.3 and 79.2 ps; RC check passes)
+   * - C13
+     - Both hold margins lay above the FF hold slack that most scan links inside one clock leaf keep without a buffer (15 to 20 ps on the global-route estimate), so nearly every link was buffered: route-16 carried 15,524 hold buffers (14.3% of the standard-cell area), 10,615 of them on 6,170 links inside one leaf that lost at most 9.5 ps between stages. The margins had to cover a few links between leaves that lost up to 37.7 ps, through the clock estimate of the tree's branches and data nets estimated well above their extracted capacitance at FF.
+     - medium
+     - The FF scene gets its own per-layer values, fitted on the nets of the 1,000 worst hold paths and scaled so that no path is estimated more than 8% late (``make hold-fit``), and the trunk and spine get their own R and C (finding C14). Hold repair uses one cell, the allowed buffer with the most delay per area at FF (BUFx2 in RVT, 14.7 ps). Built with hold margins of 12 and 15 ps, route-17 signed off with 2,748 hold buffers, but lost 38.5 ps of FF hold at global route (finding C16). The global-route hold margin is now 22 ps, which covers the loss that route-17's databases give with the clock nets as placed wires and buffers the links inside one leaf again (8,685 at global route). Open: one margin for every endpoint cannot both cover the links that lose 18 to 22 ps and lie below the links inside one leaf.
+     - runs hold-1 (breakdown and predicted losses), cts-2, route-17 and cts-3 (hold buffers, stage losses); ``make stage-margins`` has no run with the present files yet
+   * - C14
+     - The global-route estimate charges the trunk and spine the signal wires' capacitance per um, although under their spacing rule no wire runs on the next track, so the mean register clock arrival was estimated 75 ps late (route-16), and the port budgets, which count from that mean, moved with it.
+     - medium
+     - ``make trunk-fit`` fits one R and C per um to the trunk and spine nets of 20 um or more (route-16: 0.106 fF/um against 0.167 fF/um for M5), and every stage after the tree estimates these nets again with them.
+     - run hold-1 (route-16: mean arrival estimated 7.9 ps late instead of 75.4 ps); ``make rc-check`` on route-17 (662.4 ps estimated against 650.9 ps extracted, +11.5 ps)
+   * - C15
+     - The tree stage repaired on the placement estimate, whose clock leaves and long links parted from the global route by up to 43 ps of FF hold (route-16), so its hold margin had to lie above the links inside one leaf as well.
+     - medium
+     - The tree stage routes the block globally after the balance and repairs on those parasitics, then routes the changed nets again after legalization.
+     - runs cts-2 and route-17 (5.5 and 4.8 ps of FF hold lost from the tree to global routing, against 16.7 ps in route-16)
+   * - C16
+     - ``set_layer_rc`` sets a layer's values for every net on it, so the FF fit made on hold-path nets also set the clock nets at FF, and their arrivals came out of extraction 22.6 ps later than estimated on average. On the ``mgmt_clk`` branch behind the register bridge's cloned clock gate the estimate was 48.5 ps early, and ``scan_out[20]``, whose port budget counts from a register on that branch, went from +21.9 ps at global route to -23.8 ps extracted (route-17).
+     - medium
+     - After the tree every clock net is estimated as a placed wire on the clock wire values, as the tree stage balances them, and the trunk and spine on their own values. The data nets keep the global routes and the FF fit.
+     - route-17's databases (``scan_out[20]`` estimated at -12.1 ps, global-route loss 21.6 ps); run cts-3 to global route; no full build yet

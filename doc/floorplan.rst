@@ -226,7 +226,7 @@ Below the root a binary spine is folded onto the centre line, so every leaf of t
 
 The centre line crosses bank 1 of the north row for 166.6 um, where no buffer can be placed.
 
-The trunk and spine nets are routed under twice the spacing on M2 to M7 at the default widths, the rule that the tree builder puts on the root nets of its own trees, so that no signal wire runs on the next track beside them. Without the rule, much of their extracted capacitance was coupling to whichever signal wire the router put there, which differed from net to net and from build to build: in route-14 the branches below one spine buffer came out 19 to 28 ps earlier than their global-route estimate and the others 46 to 61 ps earlier, which widened the register clock arrivals at SS from 65.0 ps estimated to 87.3 ps extracted (design review C12). Under the rule (route-16) they spread over 61.7 ps estimated and 60.3 ps extracted. The estimate takes no account of the spacing, so it puts the trunk's wires at about 1.6 times their extracted capacitance and the mean register arrival at SS 75 ps later than extracted (736.3 against 660.9 ps in route-16, 715.4 against 678.5 ps in route-14). That offset now differs by at most 20.2 ps between the outputs of the spine's leaf buffers, against 37.9 ps in route-14. The rule also moved the trunk nets nearest the root from M7 (route-14) to M5 at global routing; the worst slew at a trunk buffer's input at SS is 97.2 ps estimated and 82.4 ps extracted (``clock_trunk_3``, route-16).
+The trunk and spine nets are routed under twice the spacing on M2 to M7 at the default widths, the rule that the tree builder puts on the root nets of its own trees, so that no signal wire runs on the next track beside them. Without the rule, much of their extracted capacitance was coupling to whichever signal wire the router put there, which differed from net to net and from build to build: in route-14 the branches below one spine buffer came out 19 to 28 ps earlier than their global-route estimate and the others 46 to 61 ps earlier, which widened the register clock arrivals at SS from 65.0 ps estimated to 87.3 ps extracted (design review C12). Under the rule (route-16) they spread over 61.7 ps estimated and 60.3 ps extracted. The per-layer estimate takes no account of the spacing and put the trunk's wires at about 1.6 times their extracted capacitance and the mean register arrival at SS 75 ps later than extracted (736.3 against 660.9 ps in route-16, 715.4 against 678.5 ps in route-14). The stages after the tree therefore estimate the trunk and spine on values of their own, fitted to route-16's extraction (``flow/trunk_rc.tcl``), and in route-17 the mean arrival at SS was estimated 11.5 ps late (662.4 against 650.9 ps). That offset now differs by at most 20.2 ps between the outputs of the spine's leaf buffers, against 37.9 ps in route-14. The rule also moved the trunk nets nearest the root from M7 (route-14) to M5 at global routing; the worst slew at a trunk buffer's input at SS is 97.2 ps estimated and 82.4 ps extracted (``clock_trunk_3``, route-16).
 
 Every clock gate is an ICGx5 in LVT, the clock buffers' Vt. Synthesis maps the ``clock_gate`` wrapper to ICGx1 in RVT, which took 150 ps from clock to gated clock with 23 registers on its output at SS in run route-5, and the latest branch set the target that every other branch was padded to. The clock pin load is the same at every drive. The register bridge's gates each serve registers in two clusters about 250 um apart, one in the north band and one beside the control registers. The tree builder clones such a gate beside the far cluster and leaves the clone's clock pin open (runs route-5 and route-7). A core clone gets a gate tap of its own on the nearest spine leaf, where the balance treats it as any other gate, and a management clone joins the net of the management tree whose driver is nearest. Every back-end stage stops on an open clock pin. Moving a gate to the centre of its two clusters instead left both late (route-10).
 
@@ -342,35 +342,37 @@ All paths close at SS in LVT with at least 330 ps to spare, which also covers a 
 Stage margins
 -------------
 
-Each stage repairs setup and hold to a margin, and the margin must cover the slack lost from the end of that stage to the next timing (placement to the tree before its repair, the tree to global route before its repair, global to detailed routing, the ECO to the sign-off). At the tree and at global route, hold repair is given the stage's setup margin too, so that it cannot spend it. The losses are measured on full builds made with the present RC file, recorded in runs/stage_slack.csv, and judged by ``make stage-margins``. Setup is read at SS and hold at FF, as worst slack before and after.
+Each stage repairs setup and hold to a margin, and the margin must cover the slack lost from the end of that stage to the next timing (placement to the tree before its repair, the tree to global route before its repair, global to detailed routing, the ECO to the sign-off). At the tree and at global route, hold repair is given the stage's setup margin too, so that it cannot spend it. The losses are measured on full builds made with the present estimate files and margins, recorded in runs/stage_slack.csv, and judged by ``make stage-margins``. Setup is read at SS and hold at FF, as worst slack before and after.
 
-.. list-table:: Margins of flow/margins.tcl against the largest loss of route-8, route-12, route-13, route-14 and route-16 (ps)
+The tree stage repairs on a trial global route, and every stage after the tree estimates the clock nets as placed wires, the trunk and spine on their own fitted values, and the data nets at FF on values fitted to hold paths (design review C13 to C16). No full build has been made with the present files yet, so the table gives each margin against the largest loss of route-17, the one full build with the hold and trunk fits, and against route-17's databases read with the present clock estimate.
+
+.. list-table:: Margins of flow/margins.tcl against route-17 (ps)
    :header-rows: 1
 
    * - Stage
      - Setup margin
-     - Largest setup loss
+     - Setup loss, route-17
      - Hold margin
-     - Largest hold loss
+     - Hold loss, route-17
    * - placement
      - 155
-     - 131.2 (route-12, route-13, route-14, route-16)
+     - 129.5
      - 
      - 
    * - tree
      - 40
-     - 22.3 (route-12, route-13)
-     - 20
-     - 18.0 (route-12, route-13)
+     - 25.4
+     - 12
+     - 4.8 (1.1 in run cts-3)
    * - global route
      - 40
-     - 35.6 (route-13)
-     - 35
-     - 31.7 (route-14)
+     - 27.7
+     - 22
+     - 38.5 built, 21.6 on its databases with the present clock estimate
    * - detailed route and ECO
      - 15
-     - 1.2 (route-12)
+     - 0.0
      - 8
      - 0.0
 
-The global-route hold loss falls on scan links whose launching branch of the tree is estimated late. Route-15, built with the 35 ps margin and stopped after detailed routing, lost 35.9 ps there, because the estimate of the clock trunk and spine erred differently on each branch. Route-16, built with the same margins and the trunk and spine under twice the spacing (section Clocks), lost 19.8 ps of setup and 24.4 ps of hold at global route, so it met every margin it was built with, and requirement 7 holds over the five runs of the table (design review C12). The 35 ps hold margin covers route-14's 31.7 ps, a build without the rule; it costs about 3,600 hold buffers against a 30 ps margin (15,524 in route-16, 11,927 in route-14), and a lower margin would need three full runs with the rule to set it.
+The hold margins sit against the scan links inside one clock leaf, which keep 14 to 20 ps of FF hold without a buffer and lose at most 3 ps between stages. Below about 15 ps they stay unbuffered (route-17: 2,748 hold buffers in all), and above it nearly all of them get a buffer (route-16 at 35 ps: 15,524; run cts-3 at 22 ps: 8,685 at global route). The global-route loss is set by a few links between branches of the tree, output ports and D pins that lose 18 to 22 ps, so with one margin for every endpoint the margin either covers the loss or stays below the links inside one leaf.

@@ -8,9 +8,9 @@ The picture is the routed strip of run route-16, 83.4 um by 813.0 um, north at t
 
 ## Status
 
-Run route-16, a clean build of commit 9b4426d, gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and every check of the project's own passes on it: clock skew, SLVT share, scan shift through every chain, the four-state reset check, the RC check of requirement 6 and the stage-margin table of requirement 7, over five full runs with route-16 among them and route-16 within every margin it was built with. Route-16 is the closure build and release 1.0, and the figures below are its own. `signoff run signoff/penola_fcx.toml --release` on it also gave SIGNOFF PASS with the release bars (29 checks passed, none open).
+Release 1.0 is the signed-off release. Run route-16, a clean build of its commit 9b4426d, gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and every check of the project's own passed on it: clock skew, SLVT share, scan shift through every chain, the four-state reset check, the RC check of requirement 6 and the stage-margin table of requirement 7 over five full runs. The picture and the table below are route-16's. `signoff run signoff/penola_fcx.toml --release` on it also gave SIGNOFF PASS with the release bars (29 checks passed, none open).
 
-Against route-14 it has one change: the tree stage routes the clock trunk and spine under twice the spacing. Much of their extracted capacitance had been coupling to whichever signal wire the router put beside them, so the branches of the tree came out of extraction up to 40 ps apart from their estimate. That spread the skew to 86.3 ps in route-14 and cost the scan links up to 43 ps of hold from global to detailed routing, and the stage margins had missed on three builds (route-13, route-14 and route-15, runs/route-14.rst, runs/route-15.rst). Under the rule the register clock arrivals spread over 61.7 ps estimated and 60.3 ps extracted (runs/route-16.rst, design review C12). The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
+Release 1.1, which cuts the 15,524 hold buffers of release 1.0 at their cause, is open (section Release 1.1 below). Its first build, route-17, gave SIGNOFF PASS with 2,748 hold buffers and every project check but the stage margins, because its global-route hold loss (38.5 ps) was over the 15 ps margin it was built with. The flow on the main line has since been changed to fix that cause and has not yet had a full build, so requirement 7 is open for it (signoff/pending). The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -45,7 +45,7 @@ The test command, which CI runs on every landing, is
 
 It runs `signoff run signoff/penola_fcx.toml --only lock,design,bench,coverage,mutants`, the abc pdr proofs that the two surviving mutants change no output (`make mutant-proofs`), synthesis and the project's Tcl stages through placement and scan stitching, `signoff run --early` on the stitched database, and the project's own floorplan, four-state reset and scan shift checks. It takes about 14 minutes. The goals are judged only by the whole sign-off, because the locked `die_area_um2` goal is measured on the layout.
 
-`make signoff` builds from the checkout to GDS and the hand-off views (placement, scan stitching, clock tree, global and detailed routing, the ECO on the routed database, fill, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC in build/views/) and then runs the whole sign-off and the project's own checks: clock skew, SLVT share, the hold-buffer count by endpoint class, scan shift through every chain, the four-state reset check, the RC check of requirement 6 (`make rc-check`) and the stage-margin table of requirement 7 (`make stage-margins`). It takes about three and a half hours to the views and half an hour for the sign-off at eight cores (route-16), and a detailed route needs about 30 GB of memory. `make stage-slack RUN=name` adds a finished run's stage slack to runs/stage_slack.csv, and `make stage-margins` judges the runs named in `MARGIN_RUNS` of the Makefile, those built with the present RC file. `make rc-fit` fits flow/layer_rc.tcl again to the current build. `make model` runs the Murphi models of the line protocol (outside CI; it installs the Debian package rumur).
+`make signoff` builds from the checkout to GDS and the hand-off views (placement, scan stitching, clock tree, global and detailed routing, the ECO on the routed database, fill, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC in build/views/) and then runs the whole sign-off and the project's own checks: clock skew, SLVT share, the hold-buffer count by endpoint class, scan shift through every chain, the four-state reset check, the RC check of requirement 6 (`make rc-check`) and the stage-margin table of requirement 7 (`make stage-margins`). It took 2 hours 15 minutes to the views and 26 minutes for the sign-off at eight cores (route-17), and a detailed route needs about 30 GB of memory. `make stage-slack RUN=name` adds a finished run's stage slack to runs/stage_slack.csv, and `make stage-margins` judges the runs named in `MARGIN_RUNS` of the Makefile, those built with the present estimate files and margins, and fails while fewer than three are named. `make rc-fit` fits flow/layer_rc.tcl again to the current build, `make hold-fit` the FF values of flow/layer_rc_ff.tcl and `make trunk-fit` the trunk's values of flow/trunk_rc.tcl. `make model` runs the Murphi models of the line protocol (outside CI; it installs the Debian package rumur).
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, SymbiYosys with yosys-abc and Yices for the mutant proofs, Verilator, Icarus Verilog, KLayout, python3, and rumur for the models.
 
@@ -66,14 +66,15 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 
 ## Open items
 
-None of these fails a target of the specification; they are the weaknesses that route-16 leaves.
+None of these fails a target of the specification in release 1.0.
 
-- Hold buffers: 15,524 in route-16 (1,131.7 um2, 14.3% of the standard-cell area, 11,587 on scan inputs), against 11,927 in route-14. Nearly all of the rise comes from the 35 ps global-route hold margin, set to cover route-14's 31.7 ps loss, a build without the trunk's spacing rule. Route-16 lost 24.4 ps, and a lower margin would need three full runs with the rule to set it; none was built.
-- The global-route estimate takes no account of the trunk's spacing rule and charges its wires about 1.6 times their extracted capacitance, so the mean register clock arrival is estimated 75.4 ps late (736.3 against 660.9 ps at SS in route-16). The offset differs by at most 20.2 ps between the spine's leaf buffers, so skew and the hold of links between branches are estimated well, but insertion delay read from the estimate before routing is late by about that much; the port budgets count from the mean arrival of the same estimate and move with it. The trunk's wires were not fitted on their own.
-- Requirement 6 holds on route-16 with 0.42 points to spare on its worst path (-9.58%); route-14 missed on one path with the same file (-11.76%). The RC file is the route-2 fit, whose V1 and V2 values (24.7 and 28.7 ohm) are effective rather than physical. A fit with every via at the platform's value was tried on five builds and not adopted, since no build was made with it (runs/rc-fit.rst).
-- The ECO still routes the whole block again after any repair: 56 minutes in route-16 for 12 buffers that slew repair added within its 10% margin, and the setup slack at SS went from 19.7 to 11.7 ps in the new route. An incremental route did not finish within the memory left beside the other builds (run eco-1).
-- The worst signal slew is 313.9 ps at SS against the 320 ps limit (route-16, sign-off electrical check).
-- The tree's branch balance adds whole delay stages of about 25 ps, so the port lead moves the port registers only in such steps (a lead of 15 ps gave the same tree as 25 ps). The earliest port register is 34.7 ps ahead of the mean at SS in route-16, inside the sign-off's 50 ps.
+- Requirement 7 on the present flow: no full build has been made with its estimate files and margins, so `make stage-margins` has no run to judge (signoff/pending). Route-17, built with the hold and trunk fits at hold margins of 12 and 15 ps, lost 38.5 ps of FF hold from global to detailed routing at `scan_out[20]`, because the FF fit also set the clock nets early at FF (design review C16). The flow now estimates the clock nets as placed wires and sets the global-route hold margin to 22 ps, over the 21.6 ps that route-17's databases give that way.
+- Hold buffers: route-17 has 2,748 (200.3 um2) against route-16's 15,524 (1,131.7 um2), but only with a global-route margin that its loss exceeded. At the present 22 ps margin the links inside one clock leaf, which keep 14 to 20 ps of FF hold without a buffer, are buffered again: 8,685 at global route in run cts-3, over the 6,000 aimed at. One margin for every endpoint cannot both cover the 18 to 22 ps that a few links between branches of the tree, output ports and D pins lose and stay below the links inside one leaf, which lose under 3 ps (runs/hold-1.rst, runs/cts-3.rst).
+- The branches of the clock tree still part from their estimate by up to 32 ps at SS and 20 ps at FF (route-16's databases with the fitted files), since one trunk or spine net's halves can have different neighbours even under the spacing rule. This sets the hold loss of links between branches.
+- Requirement 6 held on route-16 with 0.42 points to spare on its worst path (-9.58%) and on route-17 with 2.07 (-7.93%); route-14 missed on one path with the same file (-11.76%). The RC file is the route-2 fit, whose V1 and V2 values (24.7 and 28.7 ohm) are effective rather than physical (runs/rc-fit.rst).
+- The ECO still routes the whole block again after any repair (55 minutes in route-17; setup at SS went from 16.5 to 12.1 ps in the new route). Routing only the touched nets left 758 M1 and M2 spacing violations after two 15-minute passes on route-16 and then stopped on DRT-1231 (run eco-2); where those violations lie was not found.
+- The worst signal slew is 313.9 ps at SS in route-16 and 302.8 ps in route-17, against the 320 ps limit (sign-off electrical check).
+- The tree's branch balance adds whole delay stages of about 25 ps, so the port lead moves the port registers only in such steps (a lead of 15 ps gave the same tree as 25 ps). The earliest port register is 34.7 ps ahead of the mean at SS in route-16 and 23.4 ps in route-17, inside the sign-off's 50 ps.
 - The outline is 812.970 um tall in the built strip, against 813.240 um in the floorplan chapter's derivation, because the die height follows the synthesized cell area.
 - DESCRIPTORS at 40, the largest accepted value, leaves the block about 9,700 cells below the 48,000 estimate after synthesis (doc/specification.rst, Size).
 - Two mutants survive. `make mutant-proofs` proves with abc pdr that the line-receive malformed-message queue never exceeds 3 and that the line-receive buffer never sees read_ready without read_valid, the only states in which they differ.
@@ -83,6 +84,35 @@ None of these fails a target of the specification; they are the weaknesses that 
 
 ## Release 1.0
 
-Release 1.0 is commit 9b4426d, built as run route-16 with `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (runs/route-16.rst). It gave SIGNOFF PASS (28 checks passed, none open), every project check passed on it, and runs/signoff.csv is its `--record`. `signoff run signoff/penola_fcx.toml --release` on route-16 gave SIGNOFF PASS with the release bars (29 checks passed, none open; not applicable: frozen, antenna, rebuilt, levels, faults), run in an output folder of its own. Earlier versions of this file named route-13 (commit 108156e) as release 1.0 while requirement 7 was still open on it; route-16 replaces it. The release is rebuilt by checking out 9b4426d; later commits on main change only documents, records, the pending list and the runs that `make stage-margins` judges.
+Release 1.0 is commit 9b4426d, built as run route-16 with `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (runs/route-16.rst). It gave SIGNOFF PASS (28 checks passed, none open), every project check passed on it, and runs/signoff.csv is its `--record`. `signoff run signoff/penola_fcx.toml --release` on route-16 gave SIGNOFF PASS with the release bars (29 checks passed, none open; not applicable: frozen, antenna, rebuilt, levels, faults), run in an output folder of its own. Earlier versions of this file named route-13 (commit 108156e) as release 1.0 while requirement 7 was still open on it; route-16 replaces it. The release is rebuilt from its own commit: in a clean clone, `git checkout 9b4426d` and `make signoff SIGNOFF_FLAGS=--record` with build/ empty. Later commits on main change the flow (section Release 1.1), so a build of main is not release 1.0.
 
 The hand-off is built by `make views` (and `make signoff`) into build/views/: the GDS, the abstract LEF, Liberty at SS, TT and FF (one session a corner, written without driving cells), the netlist, SPEF for each corner and the SDC by mode. Nothing generated is committed. doc/integration.rst gives the pins, clocks, port timing, supply and grid, IR drop, keep-outs, scan chains and resets for chip integration, with route-16's figures, and its flow hand-off section says what a new block must fit or measure again before it relies on the RC file (flow/layer_rc.tcl, runs/rc-fit.rst) and the stage margins (flow/margins.tcl, runs/stage_slack.csv).
+
+## Release 1.1 (open)
+
+Release 1.1 keeps the RTL and the bench of release 1.0 and changes the flow so that hold repair buffers only what its losses call for. The work so far, from the analysis of route-16's databases (runs/hold-1.rst):
+
+- The FF scene gets per-layer values fitted on the nets of the 1,000 worst hold paths, scaled so that none is estimated more than 8% late (flow/layer_rc_ff.tcl, `make hold-fit`). The trunk and spine get one R and C per um of their own (flow/trunk_rc.tcl, `make trunk-fit`). Both are route-16 fits. After the tree, the clock nets are estimated as placed wires and the data nets on their global routes.
+- The tree stage repairs on a trial global route, so its hold loss to the global route fell from 16.7 ps (route-16) to 4.8 ps (route-17).
+- Hold repair uses one cell, the allowed buffer with the most delay per area at FF, chosen by the kit set-up (BUFx2 in RVT, 14.7 ps).
+- The ECO keeps the full re-route (run eco-2).
+
+Route-17 is the build of this flow before the clock-net change (commit b0e9c22 with the ECO of 5ed424a), against release 1.0:
+
+| Figure | Route-16 (release 1.0) | Route-17 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| Hold buffers (`make hold-buffers`) | 15,524, 1,131.7 um2 | 2,748, 200.3 um2 |
+| Cells / design area | 57,395 / 35,033 um2 | 44,648 / 34,107 um2 |
+| Setup at SS, func / shift | +11.7 / +162.3 ps | +12.1 / +186.9 ps |
+| Hold at FF | +6.6 ps | +6.5 ps |
+| Skew at SS / FF | 61.3 / 52.3 ps | 59.9 / 55.4 ps |
+| Worst signal slew at SS | 313.9 ps | 302.8 ps |
+| Earliest core port register at SS | 34.7 ps ahead of the mean | 23.4 ps ahead |
+| Power at TT / IR drop on VDD (estimates) | 68.2 mW / 1.40% | 67.9 mW / 1.54% |
+| RC check mean / worst | 1.84% / -9.58% | 1.99% / -7.93% |
+| Mean clock arrival at SS, estimated against extracted | +75.4 ps | +11.5 ps |
+| Global-route loss, setup / FF hold | 19.8 / 24.4 ps (margins 40 / 35) | 27.7 / 38.5 ps (margins 40 / 15) |
+
+Route-17's hold loss at global route was over its margin, so the flow was changed again (clock nets as placed wires, global-route hold margin 22 ps) and run to global routing only (run cts-3, 8,685 hold buffers). Release 1.1 needs three full runs with one set of files and margins, each within its margins, and the closure build among them passing the sign-off, `signoff run --release` and every project check.
+
