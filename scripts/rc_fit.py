@@ -180,26 +180,37 @@ def read_check(path):
     return delays
 
 
-def fit_scale(args):
-    with open(os.path.join(args.folder, "fit.json")) as source:
+def read_trials(folder, prefix, what):
+    with open(os.path.join(folder, f"{prefix}fit.json")) as source:
         fit = json.load(source)
-    base = read_check(os.path.join(args.folder, "check_base.rpt"))
-    step = read_check(os.path.join(args.folder, "check_step.rpt"))
+    base = read_check(os.path.join(folder, f"{prefix}check_base.rpt"))
+    step = read_check(os.path.join(folder, f"{prefix}check_step.rpt"))
     paths = [path for path in base if path in step]
     if len(paths) < 1000:
-        sys.exit(f"rc fit: {len(paths)} paths in both trial checks, 1000 needed")
+        sys.exit(f"rc fit: {len(paths)} paths in both {what}trial checks, 1000 needed")
+    return fit, base, step, paths
 
-    # Path delay is taken as linear in the scale between the two trials. The scale with the least
-    # mean error is chosen among those that keep every path within the worst target.
+
+# Path delay is taken as linear in the scale between the two trials.
+def scaled_errors(base, step, paths, scale, step_scale):
+    errors = []
+    for path in paths:
+        extracted, estimated = base[path]
+        stepped = step[path][1]
+        delay = estimated + (scale - 1.0) / (step_scale - 1.0) * (stepped - estimated)
+        errors.append(100.0 * (delay - extracted) / extracted)
+    return errors
+
+
+def fit_scale(args):
+    fit, base, step, paths = read_trials(args.folder, "", "")
+
+    # The scale with the least mean error is chosen among those that keep every path within the
+    # worst target.
     candidates = []
     for percent in range(80, 131):
         scale = percent / 100.0
-        errors = []
-        for path in paths:
-            extracted, estimated = base[path]
-            stepped = step[path][1]
-            delay = estimated + (scale - 1.0) / (scale_step - 1.0) * (stepped - estimated)
-            errors.append(100.0 * (delay - extracted) / extracted)
+        errors = scaled_errors(base, step, paths, scale, scale_step)
         mean = sum(abs(error) for error in errors) / len(errors)
         worst = max(abs(error) for error in errors)
         candidates.append((mean, worst, scale))
@@ -285,13 +296,7 @@ def fit_hold(args):
 
 
 def fit_hold_scale(args):
-    with open(os.path.join(args.folder, "hold_fit.json")) as source:
-        fit = json.load(source)
-    base = read_check(os.path.join(args.folder, "hold_check_base.rpt"))
-    step = read_check(os.path.join(args.folder, "hold_check_step.rpt"))
-    paths = [path for path in base if path in step]
-    if len(paths) < 1000:
-        sys.exit(f"rc fit: {len(paths)} paths in both hold trial checks, 1000 needed")
+    fit, base, step, paths = read_trials(args.folder, "hold_", "hold ")
 
     # An estimate later than extraction gives an optimistic hold slack, and an earlier one only costs
     # repair, so the worst target bounds the late side alone. Of the scales within it, the one with
@@ -299,12 +304,7 @@ def fit_hold_scale(args):
     candidates = []
     for percent in range(40, 131):
         scale = percent / 100.0
-        errors = []
-        for path in paths:
-            extracted, estimated = base[path]
-            stepped = step[path][1]
-            delay = estimated + (scale - 1.0) / (hold_scale_step - 1.0) * (stepped - estimated)
-            errors.append(100.0 * (delay - extracted) / extracted)
+        errors = scaled_errors(base, step, paths, scale, hold_scale_step)
         mean = sum(abs(error) for error in errors) / len(errors)
         worst = max(errors)
         candidates.append((mean, worst, scale, sum(errors) / len(errors), min(errors)))
