@@ -181,9 +181,15 @@ The stage-margin line judged the runs then listed in ``MARGIN_RUNS`` (route-8 to
 
 Nothing that the sign-off or the project checks measure got worse beyond the noise of a new build, but for three figures. The skew at FF rose by 3.1 ps and stays 24.6 ps inside its limit. The IR drop on VDD rose by 0.14 points, at a leaf buffer of ``clock_tap_3`` beside the local-receive pair. The SLVT share rose by 1.1 points because the block has 12,747 fewer cells, with nearly the same number in SLVT (2,144 against 2,136). The earliest port register moved 11.3 ps closer to the mean.
 
+``signoff run signoff/penola_fcx.toml --release`` on this build, in an output folder of its own::
+
+    SIGNOFF PASS penola_fcx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Route-17 is no release all the same, since requirement 7 does not hold on it.
+
 The layout picture is runs/route-17.png (``scripts/layout_picture.py`` on its final DEF).
 
 Not checked
 -----------
 
-``signoff run --release`` was not judged on this build for a release, since route-17 is no release. The new flow of run cts-3 was not built past global routing.
+The new flow of run cts-3 was not built past global routing, so no build of it has been signed off.

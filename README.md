@@ -101,7 +101,7 @@ Route-17 is the build of this flow before the clock-net change (commit b0e9c22 w
 
 | Figure | Route-16 (release 1.0) | Route-17 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| Sign-off / with `--release` | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 28 / 29 checks |
 | Hold buffers (`make hold-buffers`) | 15,524, 1,131.7 um2 | 2,748, 200.3 um2 |
 | Cells / design area | 57,395 / 35,033 um2 | 44,648 / 34,107 um2 |
 | Setup at SS, func / shift | +11.7 / +162.3 ps | +12.1 / +186.9 ps |
