@@ -188,4 +188,4 @@ With the fits, a margin of 15 ps covers the loss that route-16's databases give,
 Not checked
 -----------
 
-These losses are predictions on one build's netlist and routes. A build made with the fitted files and the new margins has different buffers and routes, and only its own stage-slack row counts for requirement 7. The largest remaining loss (13.4 ps) is on a link between leaves with a long data wire (``u_line_buffer.word_data[41]``). Route-16's global routes, not a new build's, were used for the fits, so the fits are checked again on the first build made with them.
+These losses are predictions on one build's netlist and routes. A build made with the fitted files and the new margins has different buffers and routes, and only its own stage-slack row counts for requirement 7. The largest remaining loss (13.4 ps) is on a link between leaves with a long data wire (``u_line_buffer.word_data[41]``). Route-16's global routes, not a new build's, were used for the fits, so the fits are checked again on the first build made with them. Route-17, that build, found that ``set_layer_rc -corner ff`` reaches the clock nets as well as the data nets, which this reading did not separate: its clock nets at FF came out of extraction 22.6 ps later than estimated on average (runs/route-17.rst).

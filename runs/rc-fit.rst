@@ -222,4 +222,6 @@ Route-14 fails the check with the same file: 2.38% mean, within 3%, but one path
 
 Route-16, the closure build, was made with the same file and passes: 1.84% mean (signed -1.44%), worst -9.58%, no path over 10%. Its trunk and spine nets are routed under twice the spacing (design review C12), so their extracted capacitance no longer moves with the neighbouring signal wires, but the estimate takes no account of the spacing and charges them about 1.6 times their extracted capacitance (257.9 against 164.1 fF over the 19 nets). The mean register clock arrival is therefore 75.4 ps later on the global routes than extracted, against 37.0 ps in route-14. The offset is common to every branch to within about 20 ps at the spine's leaves, and the check's path delays, which count from the launching clock pin, do not include it; the clock arrival itself stays outside the fit. The worst path is -9.58%, within the limit by less than half a percent, and route-14 missed with the same file on one path, so the limit holds on two of the three latest builds (route-13 and route-16).
 
+Route-17 was made with the same file and passes: 1.99% mean (signed -1.70%), worst -7.93%, no path over 10%, and its mean register clock arrival at SS was estimated 11.5 ps late (662.4 against 650.9 ps), since the trunk and spine now have values of their own. Those values (``flow/trunk_rc.tcl``) and the FF scene's values for the data nets (``flow/layer_rc_ff.tcl``) are fitted to route-16's extraction and recorded in run hold-1; they leave the SS values of this file, and so this check, as they were.
+
 Not checked: the checks cover SS setup only and read coupling capacitance as grounded, as ``read_spef`` does by default.
