@@ -35,7 +35,7 @@ Release 1.1, which cuts the 15,524 hold buffers of release 1.0 at their cause, i
 | R_RDY latency | at most 6 cycles | 5, or 6 with one ready-low cycle (bench rrdy_latency) | bench, every landing |
 | Cells | about 48,000 | 38,307 after synthesis, 57,395 routed with tree, hold and repair buffers, of which 15,524 hold buffers | route-16, 9b4426d |
 | RC fit (requirement 6) | 3% mean, 10% any path | 1.84% mean, worst -9.58%, no path over 10%, on the build made with the file, extracted at the platform's vias (route-2 fit, runs/rc-fit.rst) | route-16, 9b4426d |
-| Stage margins (requirement 7) | each margin covers its loss over three full runs | every margin covers the largest loss of route-8, route-12, route-13, route-14 and route-16 (`make stage-margins`); route-16 lost 19.8 ps of setup and 24.4 ps of hold at global route against margins of 40 and 35 ps | runs/stage_slack.csv, route-16 |
+| Stage margins (requirement 7) | each margin covers its loss over three full runs | every margin of release 1.0 covers the largest loss of route-8, route-12, route-13, route-14 and route-16 (`make stage-margins` at 9b4426d); route-16 lost 19.8 ps of setup and 24.4 ps of hold at global route against margins of 40 and 35 ps. Open for the present flow, which has no full run yet | runs/stage_slack.csv, route-16 |
 
 ## Use
 
