@@ -45,7 +45,7 @@ build/route/route.odb: build/route/detail_inputs.md5
 	openroad -exit -no_init -threads 8 -log build/route/detail.log flow/detail_route.tcl
 
 # ECO on the routed database: slew, hold and setup repair on extracted parasitics, then the
-# changed nets are routed again
+# block is routed again
 build/eco/inputs.md5: build/route/route.odb flow/load.tcl flow/eco.tcl flow/kit_vias.tcl $(FLOW_RC) \
 		flow/margins.tcl $(FLOW_SDC) FORCE
 	$(call stamp)

@@ -10,10 +10,8 @@ read_flow_constraints
 set block [ord::get_db_block]
 
 # extracted parasitics
-# Extraction rewrites every wire in the database and drops the detailed router's patches, which the
-# router would then find as violations all over the block (run eco-1). The routed database is
-# therefore timed on the SPEF that the route stage wrote from it, and extracted only once the ECO's
-# database is written.
+# The routed database is timed on the SPEF that the route stage extracted from it, and only the
+# ECO's new route is extracted here.
 define_process_corner -ext_model_index 0 X
 proc extract_and_report {stage {spef ""}} {
     if {$spef eq ""} {

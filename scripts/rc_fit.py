@@ -360,27 +360,17 @@ def fit_trunk(args):
 
 parser = argparse.ArgumentParser()
 modes = parser.add_subparsers(dest="mode", required=True)
-nets_mode = modes.add_parser("nets")
-nets_mode.add_argument("spef")
-nets_mode.add_argument("lengths")
-nets_mode.add_argument("folder")
-nets_mode.add_argument("--run", required=True)
-scale_mode = modes.add_parser("scale")
-scale_mode.add_argument("folder")
-scale_mode.add_argument("output")
-hold_mode = modes.add_parser("hold")
-hold_mode.add_argument("spef")
-hold_mode.add_argument("lengths")
-hold_mode.add_argument("folder")
-hold_mode.add_argument("--run", required=True)
-hold_scale_mode = modes.add_parser("hold-scale")
-hold_scale_mode.add_argument("folder")
-hold_scale_mode.add_argument("output")
-trunk_mode = modes.add_parser("trunk")
-trunk_mode.add_argument("spef")
-trunk_mode.add_argument("lengths")
-trunk_mode.add_argument("output")
-trunk_mode.add_argument("--run", required=True)
+for mode, arguments, with_run in (
+        ("nets", ["spef", "lengths", "folder"], True),
+        ("scale", ["folder", "output"], False),
+        ("hold", ["spef", "lengths", "folder"], True),
+        ("hold-scale", ["folder", "output"], False),
+        ("trunk", ["spef", "lengths", "output"], True)):
+    mode_parser = modes.add_parser(mode)
+    for argument in arguments:
+        mode_parser.add_argument(argument)
+    if with_run:
+        mode_parser.add_argument("--run", required=True)
 args = parser.parse_args()
 if args.mode == "nets":
     fit_nets(args)
