@@ -632,7 +632,7 @@ repair_design -slew_margin $margin(cts,slew) -cap_margin $margin(cts,slew)
 repair_timing -setup -setup_margin $margin(cts,setup) -repair_tns 100 -skip_gate_cloning
 # Hold repair keeps only the setup slack that it is given. Without -setup_margin it spent the
 # margin that setup repair had just made (route-13: 41.7 ps after setup repair, 2.5 ps after hold).
-repair_hold -hold_margin $margin(cts,hold) -setup_margin $margin(cts,setup)
+repair_hold_by_class $margin(cts,leaf_hold) $margin(cts,hold) $margin(cts,setup)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -27,7 +27,7 @@ repair_design -slew_margin $margin(global_route,slew) -cap_margin $margin(global
     -max_wire_length 140
 repair_timing -setup -setup_margin $margin(global_route,setup) -repair_tns 100 -skip_gate_cloning
 # Hold repair keeps the setup margin too (route-13: 30.9 ps after setup repair, 8.6 ps after hold).
-repair_hold -hold_margin $margin(global_route,hold) -setup_margin $margin(global_route,setup)
+repair_hold_by_class $margin(global_route,leaf_hold) $margin(global_route,hold) $margin(global_route,setup)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt

@@ -77,6 +77,68 @@ proc repair_hold {args} {
     set_dont_use $::kit(dont_use)
 }
 
+# scan inputs whose link starts on the same clock leaf
+# The launching flop is found through the link's buffers. Both ends of such a link hang on one
+# leaf net, so the link carries no error of the clock estimate between branches.
+proc leaf_scan_inputs {} {
+    set pins {}
+    foreach pin [get_pins -quiet */SI] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set clock [[$iterm getInst] findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver NULL
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} { set driver [$load getInst] }
+            }
+            if {$driver eq "NULL"} break
+            if {[string match BUF* [[$driver getMaster] getName]] && [$driver findITerm A] ne "NULL"} {
+                set net [[$driver findITerm A] getNet]
+                continue
+            }
+            set driver_clock [$driver findITerm CLK]
+            if {$driver_clock ne "NULL" && [$driver_clock getNet] eq [$clock getNet]} {
+                lappend pins $pin
+            }
+            break
+        }
+    }
+    return $pins
+}
+
+# hold repair by endpoint class
+# Links inside one leaf lose little hold between stages, every other endpoint up to the full
+# error of the clock estimate between branches, so each class repairs to its own margin. The
+# links inside one leaf are kept out of the first pass by a false path that is removed again
+# before the second.
+proc repair_hold_by_class {leaf_margin other_margin setup_margin} {
+    set leaf [leaf_scan_inputs]
+    set_false_path -hold -to $leaf
+    repair_hold -hold_margin $other_margin -setup_margin $setup_margin
+    unset_path_exceptions -hold -to $leaf
+    repair_hold -hold_margin $leaf_margin -setup_margin $setup_margin
+}
+
+# worst FF hold slack of the scan links inside one leaf and of every other endpoint
+proc report_class_hold {stage} {
+    set leaf [leaf_scan_inputs]
+    set names {}
+    foreach pin $leaf { dict set names [get_full_name $pin] 1 }
+    set path [lindex [find_timing_paths -path_delay min -scenes ff -to $leaf -sort_by_slack] 0]
+    puts [format "timing %s ff leaf_hold worst %.1f ps at %s" $stage [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    set paths [find_timing_paths -path_delay min -scenes ff -sort_by_slack \
+        -group_path_count [expr {[llength $leaf] + 100}] -endpoint_path_count 1]
+    foreach path $paths {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {[dict exists $names $endpoint]} continue
+        puts [format "timing %s ff other_hold worst %.1f ps at %s" $stage [get_property $path slack] $endpoint]
+        return
+    }
+    error "$stage: no hold path outside the links inside one leaf"
+}
+
 # Worst setup and hold slack at each loaded corner, one line each, for the stage-margin table. With
 # one corner loaded (placement, scan stitching) only setup is reported, since the clocks are ideal.
 proc report_stage_slack {stage {corners {ss ff}}} {
@@ -89,6 +151,9 @@ proc report_stage_slack {stage {corners {ss ff}}} {
                 [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack] \
                 [get_full_name [get_property $path endpoint]]]
         }
+    }
+    if {[llength $corners] > 1} {
+        report_class_hold $stage
     }
     set hold_buffers 0
     foreach inst [[ord::get_db_block] getInsts] {

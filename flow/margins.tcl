@@ -9,21 +9,25 @@
 # covers the largest.
 set margin(place,setup) 155
 set margin(cts,setup) 40
-# Most scan links inside one clock leaf keep 14 to 20 ps of FF hold without a buffer, so a hold
-# margin above about 15 ps buffers nearly every link (route-16: 20 and 35 ps, 15,524 hold
-# buffers). Since the tree stage repairs on a trial global route it lost 4.8 ps of FF hold to the
-# global route in route-17 and 1.1 ps in run cts-3.
-set margin(cts,hold) 12
+# Hold margins are set by endpoint class. A scan link inside one clock leaf keeps at least 10 ps
+# of FF hold without a buffer, and lost at most 3.3 ps from global to detailed routing on route-17's
+# databases with the present estimate. Every other endpoint (links between leaves, D pins, ports,
+# macros) carries the error of the clock estimate between branches and lost up to 21.6 ps. One
+# margin for both buffered nearly every link inside a leaf (route-16: 20 and 35 ps, 15,524 hold
+# buffers; run cts-3: 12 and 22 ps, 8,685). The tree stage repairs on a trial global route, so
+# it takes the global route's margins.
+set margin(cts,hold) 26
+set margin(cts,leaf_hold) 10
 # Global to detailed routing lost 26.6 ps of setup in route-12, 35.6 ps in route-13 and 27.7 ps in
 # route-17. Most of route-13's loss lay on one net behind a port input, extracted at 25.0 fF
 # against 19.6 fF estimated.
 set margin(global_route,setup) 40
-# Route-17, built at 15 ps, lost 38.5 ps of FF hold at global route, 17.6 ps register to register:
-# the FF fit also made the clock nets early at FF. With the clock nets estimated as placed wires,
-# route-17's own databases give 21.6 ps (runs/route-17.rst), which this margin covers. It lies above
-# the links inside one leaf, so most of them get a buffer again (8,685 hold buffers at global
-# route in run cts-3).
-set margin(global_route,hold) 22
+# Route-17 lost 38.5 ps of FF hold at global route with a uniform margin of 15 ps, 17.6 ps of it
+# register to register, because the FF fit also made the clock nets early at FF. With the clock
+# nets estimated as placed wires, its databases give 21.6 ps for the endpoints outside one leaf
+# and 3.3 ps for the links inside one (runs/route-17.rst). The margins lie about 4 and 7 ps above.
+set margin(global_route,hold) 26
+set margin(global_route,leaf_hold) 10
 # route-4 lost 13.8 ps of setup from the ECO's timing to the sign-off, over the 10 ps then set
 set margin(detail_route,setup) 15
 set margin(detail_route,hold) 8

@@ -11,15 +11,20 @@ POINTS = [
     "global_route_before_setup", "global_route_before_hold", "global_route_setup",
     "global_route_hold", "detail_route_setup", "detail_route_hold", "eco_after_setup",
     "eco_after_hold", "signoff_setup", "signoff_hold",
+    "cts_leaf_hold", "cts_other_hold", "global_route_before_leaf_hold",
+    "global_route_before_other_hold", "global_route_leaf_hold", "global_route_other_hold",
+    "detail_route_leaf_hold", "detail_route_other_hold",
 ]
 
 # stage, check, slack at the end of the stage, slack at the start of the next step
 LOSSES = [
     ("place", "setup", "place_setup", "cts_before_setup"),
     ("cts", "setup", "cts_setup", "global_route_before_setup"),
-    ("cts", "hold", "cts_hold", "global_route_before_hold"),
+    ("cts", "hold", "cts_other_hold", "global_route_before_other_hold"),
+    ("cts", "leaf_hold", "cts_leaf_hold", "global_route_before_leaf_hold"),
     ("global_route", "setup", "global_route_setup", "detail_route_setup"),
-    ("global_route", "hold", "global_route_hold", "detail_route_hold"),
+    ("global_route", "hold", "global_route_other_hold", "detail_route_other_hold"),
+    ("global_route", "leaf_hold", "global_route_leaf_hold", "detail_route_leaf_hold"),
     ("detail_route", "setup", "eco_after_setup", "signoff_setup"),
     ("detail_route", "hold", "eco_after_hold", "signoff_hold"),
 ]
@@ -49,7 +54,9 @@ def read_log(path):
 
 def collect(run, commit, build, report_path):
     row = {"run": run, "commit": commit}
-    line = re.compile(r"^timing (.+?) (ss|ff) (setup|hold) worst (-?[0-9.]+) ps at ", re.M)
+    # Hold is also given by endpoint class: scan links inside one clock leaf (leaf_hold) and every
+    # other endpoint (other_hold), each class repaired to its own margin.
+    line = re.compile(r"^timing (.+?) (ss|ff) (setup|hold|leaf_hold|other_hold) worst (-?[0-9.]+) ps at ", re.M)
     # Logs of runs made before the stage slack lines have only report_worst_slack, which gives
     # the worst over the loaded corners: SS for setup, FF for hold.
     older = re.compile(r"^worst slack (max|min) (-?[0-9.]+)$", re.M)
@@ -126,7 +133,7 @@ def read_margins(path):
     margins = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^set margin\((\w+),(setup|hold)\) (-?[0-9.]+)\s*$", line)
+            match = re.match(r"^set margin\((\w+),(setup|hold|leaf_hold)\) (-?[0-9.]+)\s*$", line)
             if match:
                 margins[(match.group(1), match.group(2))] = float(match.group(3))
     return margins
