@@ -48,10 +48,10 @@ stage-slack:
 
 # every stage margin against its recorded loss, over at least three runs
 # The losses are judged on the full runs built with the present estimate files (flow/layer_rc.tcl,
-# flow/layer_rc_ff.tcl, flow/trunk_rc.tcl), clock estimate and margins. Route-8 to route-16 were
-# built without the FF and trunk fits and with hold margins of 20 to 35 ps, and route-17 with the
-# FF fit on the clock nets as well and a global-route hold margin of 15 ps (runs/route-17.rst), so
-# no run is listed yet.
-MARGIN_RUNS :=
+# flow/layer_rc_ff.tcl, flow/trunk_rc.tcl), clock estimate and margins by endpoint class. Route-8
+# to route-16 were built without the FF and trunk fits and with hold margins of 20 to 35 ps, and
+# route-17 with the FF fit on the clock nets as well and one global-route hold margin of 15 ps
+# (runs/route-17.rst).
+MARGIN_RUNS := route-18
 stage-margins:
 	python3 scripts/stage_margins.py check runs/stage_slack.csv flow/margins.tcl $(MARGIN_RUNS)

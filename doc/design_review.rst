@@ -135,8 +135,8 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C6
      - Placement setup lost up to 151 ps to the tree, over its 110 ps margin.
      - low
-     - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route setup margin is set from the largest loss of full runs, 40 ps (35.6 ps in route-13). The hold margins were 35 ps (31.7 ps lost in route-14) until findings C13 to C16 changed the estimate; they are now 12 ps at the tree and 22 ps at global route, and no full run has been made with them.
-     - ``make stage-margins`` over the runs in ``MARGIN_RUNS`` (runs/stage_slack.csv); route-8 to route-16 passed with the earlier margins, and no run has the present ones yet
+     - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route setup margin is set from the largest loss of full runs, 40 ps (35.6 ps in route-13). The hold margins were 35 ps (31.7 ps lost in route-14) until findings C13 to C16 changed the estimate; they are now set by endpoint class at the tree and at global route, 10 ps for scan links inside one clock leaf and 26 ps for every other endpoint (finding C17).
+     - ``make stage-margins`` over the runs in ``MARGIN_RUNS`` (runs/stage_slack.csv); route-8 to route-16 passed with the earlier margins; route-18 is the one full run with the present ones
    * - C7
      - Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes. Once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit (24 pins in route-8, 146 in route-11), and they carried the RC check's worst paths.
      - high
@@ -170,8 +170,8 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C13
      - Both hold margins lay above the FF hold slack that most scan links inside one clock leaf keep without a buffer (15 to 20 ps on the global-route estimate), so nearly every link was buffered: route-16 carried 15,524 hold buffers (14.3% of the standard-cell area), 10,615 of them on 6,170 links inside one leaf that lost at most 9.5 ps between stages. The margins had to cover a few links between leaves that lost up to 37.7 ps, through the clock estimate of the tree's branches and data nets estimated well above their extracted capacitance at FF.
      - medium
-     - The FF scene gets its own per-layer values, fitted on the nets of the 1,000 worst hold paths and scaled so that no path is estimated more than 8% late (``make hold-fit``), and the trunk and spine get their own R and C (finding C14). Hold repair uses one cell, the allowed buffer with the most delay per area at FF (BUFx2 in RVT, 14.7 ps). Built with hold margins of 12 and 15 ps, route-17 signed off with 2,748 hold buffers, but lost 38.5 ps of FF hold at global route (finding C16). The global-route hold margin is now 22 ps, which covers the loss that route-17's databases give with the clock nets as placed wires and buffers the links inside one leaf again (8,685 at global route). Open: one margin for every endpoint cannot both cover the links that lose 18 to 22 ps and lie below the links inside one leaf.
-     - runs hold-1 (breakdown and predicted losses), cts-2, route-17 and cts-3 (hold buffers, stage losses); ``make stage-margins`` has no run with the present files yet
+     - The FF scene gets its own per-layer values, fitted on the nets of the 1,000 worst hold paths and scaled so that no path is estimated more than 8% late (``make hold-fit``), and the trunk and spine get their own R and C (finding C14). Hold repair uses one cell, the allowed buffer with the most delay per area at FF (BUFx2 in RVT, 14.7 ps). Built with hold margins of 12 and 15 ps, route-17 signed off with 2,748 hold buffers, but lost 38.5 ps of FF hold at global route (finding C16). The global-route hold margin is now 22 ps, which covers the loss that route-17's databases give with the clock nets as placed wires and buffers the links inside one leaf again (8,685 at global route). One margin for every endpoint cannot both cover the links that lose 18 to 22 ps and lie below the links inside one leaf, so the margins are now set by endpoint class (finding C17).
+     - runs hold-1 (breakdown and predicted losses), cts-2, route-17, cts-3 and route-18 (hold buffers, stage losses)
    * - C14
      - The global-route estimate charges the trunk and spine the signal wires' capacitance per um, although under their spacing rule no wire runs on the next track, so the mean register clock arrival was estimated 75 ps late (route-16), and the port budgets, which count from that mean, moved with it.
      - medium
@@ -187,3 +187,8 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
      - medium
      - After the tree every clock net is estimated as a placed wire on the clock wire values, as the tree stage balances them, and the trunk and spine on their own values. The data nets keep the global routes and the FF fit.
      - route-17's databases (``scan_out[20]`` estimated at -12.1 ps, global-route loss 21.6 ps); run cts-3 to global route; no full build yet
+   * - C17
+     - With one hold margin for every endpoint, the margin either lay above the FF hold slack that the scan links inside one clock leaf keep without a buffer, and buffered nearly all of them (run cts-3 at 22 ps: 8,685 hold buffers at global route), or lay below the loss of the other endpoints (route-17 at 15 ps: 38.5 ps lost). On route-17's databases the links inside one leaf lose at most 3.3 ps from global to detailed routing and the links between leaves, D pins and ports up to 21.6 ps, through the clock estimate between branches.
+     - medium
+     - Hold repair at the tree and at global route runs by endpoint class. A scan input whose link starts on a flop of the same leaf net repairs to 10 ps, every other endpoint to 26 ps. The links inside one leaf are kept out of the first pass by a false path, which is removed before the second pass and exists only during the repair. Every stage reports the worst FF hold of both classes, and the margin table judges each class against its own margin.
+     - run route-18 (4,754 hold buffers after global routing; global to detailed routing lost 1.0 ps inside one leaf and 17.7 ps elsewhere)

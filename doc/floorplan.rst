@@ -344,35 +344,37 @@ Stage margins
 
 Each stage repairs setup and hold to a margin, and the margin must cover the slack lost from the end of that stage to the next timing (placement to the tree before its repair, the tree to global route before its repair, global to detailed routing, the ECO to the sign-off). At the tree and at global route, hold repair is given the stage's setup margin too, so that it cannot spend it. The losses are measured on full builds made with the present estimate files and margins, recorded in runs/stage_slack.csv, and judged by ``make stage-margins``. Setup is read at SS and hold at FF, as worst slack before and after.
 
-The tree stage repairs on a trial global route, and every stage after the tree estimates the clock nets as placed wires, the trunk and spine on their own fitted values, and the data nets at FF on values fitted to hold paths (design review C13 to C16). No full build has been made with the present files yet, so the table gives each margin against the largest loss of route-17, the one full build with the hold and trunk fits, and against route-17's databases read with the present clock estimate.
+The tree stage repairs on a trial global route, and every stage after the tree estimates the clock nets as placed wires, the trunk and spine on their own fitted values, and the data nets at FF on values fitted to hold paths (design review C13 to C16).
 
-.. list-table:: Margins of flow/margins.tcl against route-17 (ps)
+Hold is repaired by endpoint class at the tree and at global route (design review C17). A scan link whose two flops hang on the same clock leaf net carries no error of the clock estimate between branches. Such links keep at least 9 ps of FF hold without a buffer and lose at most 3.3 ps from global to detailed routing, so they repair to 10 ps. Every other endpoint (links between leaves, D pins, macro inputs and ports) repairs to 26 ps, above the largest loss of that class. One margin for both classes either buffered nearly every link inside a leaf (route-16 at 35 ps: 15,524 hold buffers; run cts-3 at 22 ps: 8,685 at global route) or lay below the loss of the other class (route-17 at 15 ps: 38.5 ps lost). Every stage with both corners loaded reports the worst FF hold of each class, and the table judges each class against its own margin.
+
+.. list-table:: Margins of flow/margins.tcl against route-18, the one full build with them (ps)
    :header-rows: 1
 
    * - Stage
      - Setup margin
-     - Setup loss, route-17
-     - Hold margin
-     - Hold loss, route-17
+     - Setup loss
+     - Hold margin, inside one leaf / other
+     - Hold loss, inside one leaf / other
    * - placement
      - 155
-     - 129.5
+     - 128.6
      - 
      - 
    * - tree
      - 40
-     - 25.4
-     - 12
-     - 4.8 (1.1 in run cts-3)
+     - 21.3
+     - 10 / 26
+     - 0.0 / 0.0
    * - global route
      - 40
-     - 27.7
-     - 22
-     - 38.5 built, 21.6 on its databases with the present clock estimate
+     - 25.8
+     - 10 / 26
+     - 1.0 / 17.7
    * - detailed route and ECO
      - 15
-     - 0.0
+     - 0.6
      - 8
-     - 0.0
+     - -2.5
 
-The hold margins sit against the scan links inside one clock leaf, which keep 14 to 20 ps of FF hold without a buffer and lose at most 3 ps between stages. Below about 15 ps they stay unbuffered (route-17: 2,748 hold buffers in all), and above it nearly all of them get a buffer (route-16 at 35 ps: 15,524; run cts-3 at 22 ps: 8,685 at global route). The global-route loss is set by a few links between branches of the tree, output ports and D pins that lose 18 to 22 ps, so with one margin for every endpoint the margin either covers the loss or stays below the links inside one leaf.
+Route-18 carries 4,755 hold buffers. None of them is on a link inside one leaf, and 2,630 are on 1,260 of the 1,560 links between leaves. Endpoint by endpoint the other class lost up to 29.2 ps from global to detailed routing, at a D pin with 37.6 ps at global route, so the worst slack of the class fell by 17.7 ps.

@@ -25,7 +25,8 @@ set margin(global_route,setup) 40
 # Route-17 lost 38.5 ps of FF hold at global route with a uniform margin of 15 ps, 17.6 ps of it
 # register to register, because the FF fit also made the clock nets early at FF. With the clock
 # nets estimated as placed wires, its databases give 21.6 ps for the endpoints outside one leaf
-# and 3.3 ps for the links inside one (runs/route-17.rst). The margins lie about 4 and 7 ps above.
+# and 3.3 ps for the links inside one (runs/route-17.rst). Built with these margins, route-18 lost
+# 17.7 and 1.0 ps, with 4,755 hold buffers.
 set margin(global_route,hold) 26
 set margin(global_route,leaf_hold) 10
 # route-4 lost 13.8 ps of setup from the ECO's timing to the sign-off, over the 10 ps then set

@@ -266,3 +266,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 
      - 
      - 
+   * - route-18
+     - d607842
+     - sign-off, SIGNOFF FAIL (one slew pin at 329.3 ps after the ECO's full route); 4,755 hold buffers; RC check missed on one path (-10.65%)
+     - +0.017
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0
+     - 46,641
+     - 34,252

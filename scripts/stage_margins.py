@@ -154,7 +154,7 @@ def check(csv_path, margins_path, runs):
     print(f"stage margins: {len(rows)} full runs of {len(recorded)} recorded: {' '.join(row['run'] for row in rows)}")
     margins = read_margins(margins_path)
     failed = []
-    print(f"{'stage':<14}{'check':<7}{'margin':>8}{'worst loss':>12}  losses by run (ps)")
+    print(f"{'stage':<14}{'check':<10}{'margin':>8}{'worst loss':>12}  losses by run (ps)")
     for stage, side, end, start in LOSSES:
         if (stage, side) not in margins:
             fail(f"no margin({stage},{side}) in {margins_path}")
@@ -165,7 +165,7 @@ def check(csv_path, margins_path, runs):
                 losses.append((row["run"], float(row[end]) - float(row[start])))
         worst = max((loss for _, loss in losses), default=None)
         listing = ", ".join(f"{run} {loss:+.1f}" for run, loss in losses)
-        print(f"{stage:<14}{side:<7}{margin:>8.1f}{'' if worst is None else f'{worst:.1f}':>12}  {listing}")
+        print(f"{stage:<14}{side:<10}{margin:>8.1f}{'' if worst is None else f'{worst:.1f}':>12}  {listing}")
         if len(losses) < 3:
             failed.append(f"{stage} {side}: {len(losses)} runs, at least 3 needed")
         elif worst > margin:

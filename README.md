@@ -10,7 +10,7 @@ The picture is the routed strip of run route-16, 83.4 um by 813.0 um, north at t
 
 Release 1.0 is the signed-off release. Run route-16, a clean build of its commit 9b4426d, gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and every check of the project's own passed on it: clock skew, SLVT share, scan shift through every chain, the four-state reset check, the RC check of requirement 6 and the stage-margin table of requirement 7 over five full runs. The picture and the table below are route-16's. `signoff run signoff/penola_fcx.toml --release` on it also gave SIGNOFF PASS with the release bars (29 checks passed, none open).
 
-Release 1.1, which cuts the 15,524 hold buffers of release 1.0 at their cause, is open (section Release 1.1 below). Its first build, route-17, gave SIGNOFF PASS with 2,748 hold buffers and every project check but the stage margins, because its global-route hold loss (38.5 ps) was over the 15 ps margin it was built with. The flow on the main line has since been changed to fix that cause and has not yet had a full build, so requirement 7 is open for it (signoff/pending). The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
+Release 1.1, which cuts the 15,524 hold buffers of release 1.0 at their cause, is open (section Release 1.1 below). Its latest build, route-18, repairs hold by endpoint class and carries 4,755 hold buffers with every stage margin covering its loss, but gave SIGNOFF FAIL on one slew pin that the ECO's full route moved over the limit, and the RC check of requirement 6 missed on one path. Route-18 is the one full build of the present flow, so requirement 7 is open for it (signoff/pending). The RTL is frozen at commit 5ef7e9c (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Release 1.1, which cuts the 15,524 hold buffers of release 1.0 at their cause, i
 | R_RDY latency | at most 6 cycles | 5, or 6 with one ready-low cycle (bench rrdy_latency) | bench, every landing |
 | Cells | about 48,000 | 38,307 after synthesis, 57,395 routed with tree, hold and repair buffers, of which 15,524 hold buffers | route-16, 9b4426d |
 | RC fit (requirement 6) | 3% mean, 10% any path | 1.84% mean, worst -9.58%, no path over 10%, on the build made with the file, extracted at the platform's vias (route-2 fit, runs/rc-fit.rst) | route-16, 9b4426d |
-| Stage margins (requirement 7) | each margin covers its loss over three full runs | every margin of release 1.0 covers the largest loss of route-8, route-12, route-13, route-14 and route-16 (`make stage-margins` at 9b4426d); route-16 lost 19.8 ps of setup and 24.4 ps of hold at global route against margins of 40 and 35 ps. Open for the present flow, which has no full run yet | runs/stage_slack.csv, route-16 |
+| Stage margins (requirement 7) | each margin covers its loss over three full runs | every margin of release 1.0 covers the largest loss of route-8, route-12, route-13, route-14 and route-16 (`make stage-margins` at 9b4426d); route-16 lost 19.8 ps of setup and 24.4 ps of hold at global route against margins of 40 and 35 ps. Open for the present flow, which has one full run, route-18 | runs/stage_slack.csv, route-16 |
 
 ## Use
 
@@ -45,7 +45,7 @@ The test command, which CI runs on every landing, is
 
 It runs `signoff run signoff/penola_fcx.toml --only lock,design,bench,coverage,mutants`, the abc pdr proofs that the two surviving mutants change no output (`make mutant-proofs`), synthesis and the project's Tcl stages through placement and scan stitching, `signoff run --early` on the stitched database, and the project's own floorplan, four-state reset and scan shift checks. It takes about 14 minutes. The goals are judged only by the whole sign-off, because the locked `die_area_um2` goal is measured on the layout.
 
-`make signoff` builds from the checkout to GDS and the hand-off views (placement, scan stitching, clock tree, global and detailed routing, the ECO on the routed database, fill, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC in build/views/) and then runs the whole sign-off and the project's own checks: clock skew, SLVT share, the hold-buffer count by endpoint class, scan shift through every chain, the four-state reset check, the RC check of requirement 6 (`make rc-check`) and the stage-margin table of requirement 7 (`make stage-margins`). It took 2 hours 15 minutes to the views and 26 minutes for the sign-off at eight cores (route-17), and a detailed route needs about 30 GB of memory. `make stage-slack RUN=name` adds a finished run's stage slack to runs/stage_slack.csv, and `make stage-margins` judges the runs named in `MARGIN_RUNS` of the Makefile, those built with the present estimate files and margins, and fails while fewer than three are named. `make rc-fit` fits flow/layer_rc.tcl again to the current build, `make hold-fit` the FF values of flow/layer_rc_ff.tcl and `make trunk-fit` the trunk's values of flow/trunk_rc.tcl. `make model` runs the Murphi models of the line protocol (outside CI; it installs the Debian package rumur).
+`make signoff` builds from the checkout to GDS and the hand-off views (placement, scan stitching, clock tree, global and detailed routing, the ECO on the routed database, fill, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC in build/views/) and then runs the whole sign-off and the project's own checks: clock skew, SLVT share, the hold-buffer count by endpoint class, scan shift through every chain, the four-state reset check, the RC check of requirement 6 (`make rc-check`) and the stage-margin table of requirement 7 (`make stage-margins`). It took 2 hours 27 minutes to the views, 20 minutes for the sign-off and 8 for the project's checks at eight cores (route-18), and a detailed route needs about 30 GB of memory. `make stage-slack RUN=name` adds a finished run's stage slack to runs/stage_slack.csv, and `make stage-margins` judges the runs named in `MARGIN_RUNS` of the Makefile, those built with the present estimate files and margins, and fails while fewer than three are named. `make rc-fit` fits flow/layer_rc.tcl again to the current build, `make hold-fit` the FF values of flow/layer_rc_ff.tcl and `make trunk-fit` the trunk's values of flow/trunk_rc.tcl. `make model` runs the Murphi models of the line protocol (outside CI; it installs the Debian package rumur).
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, SymbiYosys with yosys-abc and Yices for the mutant proofs, Verilator, Icarus Verilog, KLayout, python3, and rumur for the models.
 
@@ -68,12 +68,12 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 
 None of these fails a target of the specification in release 1.0.
 
-- Requirement 7 on the present flow: no full build has been made with its estimate files and margins, so `make stage-margins` has no run to judge (signoff/pending). Route-17, built with the hold and trunk fits at hold margins of 12 and 15 ps, lost 38.5 ps of FF hold from global to detailed routing at `scan_out[20]`, because the FF fit also set the clock nets early at FF (design review C16). The flow now estimates the clock nets as placed wires and sets the global-route hold margin to 22 ps, over the 21.6 ps that route-17's databases give that way.
-- Hold buffers: route-17 has 2,748 (200.3 um2) against route-16's 15,524 (1,131.7 um2), but only with a global-route margin that its loss exceeded. At the present 22 ps margin the links inside one clock leaf, which keep 14 to 20 ps of FF hold without a buffer, are buffered again: 8,685 at global route in run cts-3, over the 6,000 aimed at. One margin for every endpoint cannot both cover the 18 to 22 ps that a few links between branches of the tree, output ports and D pins lose and stay below the links inside one leaf, which lose under 3 ps (runs/hold-1.rst, runs/cts-3.rst).
-- The branches of the clock tree still part from their estimate by up to 32 ps at SS and 20 ps at FF (route-16's databases with the fitted files), since one trunk or spine net's halves can have different neighbours even under the spacing rule. This sets the hold loss of links between branches.
-- Requirement 6 held on route-16 with 0.42 points to spare on its worst path (-9.58%) and on route-17 with 2.07 (-7.93%); route-14 missed on one path with the same file (-11.76%). The RC file is the route-2 fit, whose V1 and V2 values (24.7 and 28.7 ohm) are effective rather than physical (runs/rc-fit.rst).
-- The ECO still routes the whole block again after any repair (55 minutes in route-17; setup at SS went from 16.5 to 12.1 ps in the new route). Routing only the touched nets left 758 M1 and M2 spacing violations after two 15-minute passes on route-16 and then stopped on DRT-1231 (run eco-2); where those violations lie was not found.
-- The worst signal slew is 313.9 ps at SS in route-16 and 302.8 ps in route-17, against the 320 ps limit (sign-off electrical check).
+- Requirement 7 on the present flow: route-18 is its one full build, and its losses lie within every margin (global-route hold 1.0 ps inside one clock leaf against 10 ps, 17.7 ps elsewhere against 26 ps; setup 25.8 ps against 40 ps), but `make stage-margins` needs three (signoff/pending).
+- Route-18 gave SIGNOFF FAIL on one pin: the ECO's full route moved a 100 um scan link from 13.0 to 20.6 fF of wire and its slew at SS to 329.3 ps against the 320 ps limit (runs/route-18.rst). Route-16 and route-17 passed at 313.9 and 302.8 ps. The ECO repairs before it routes the whole block again, so a net that the repair did not touch can leave the limit in the new route.
+- Requirement 6 missed on route-18 on one of the 1,000 paths (-10.65%, mean 1.59%): two nets of one long buffered hop were extracted about 30% above their estimate. It held on route-16 with 0.42 points to spare (-9.58%) and on route-17 with 2.07 (-7.93%), and route-14 missed in the same way (-11.76%). The RC file is the route-2 fit, whose V1 and V2 values (24.7 and 28.7 ohm) are effective rather than physical (runs/rc-fit.rst).
+- Hold buffers: route-18 has 4,755 (346.6 um2) against route-16's 15,524 (1,131.7 um2), none of them on a link inside one leaf. The 26 ps margin of the other class costs more than route-17's 15 ps did (2,748), which its loss exceeded.
+- The register clock arrivals at FF still part from their global-route estimate by -17.3 to +15.9 ps from one leaf to another (route-18), which sets the hold loss of links between leaves and so the 26 ps margin.
+- The ECO still routes the whole block again after any repair (48 minutes in route-18). Routing only the touched nets did not converge on route-16 (run eco-2) nor on route-18 (run eco-3).
 - The tree's branch balance adds whole delay stages of about 25 ps, so the port lead moves the port registers only in such steps (a lead of 15 ps gave the same tree as 25 ps). The earliest port register is 34.7 ps ahead of the mean at SS in route-16 and 23.4 ps in route-17, inside the sign-off's 50 ps.
 - The outline is 812.970 um tall in the built strip, against 813.240 um in the floorplan chapter's derivation, because the die height follows the synthesized cell area.
 - DESCRIPTORS at 40, the largest accepted value, leaves the block about 9,700 cells below the 48,000 estimate after synthesis (doc/specification.rst, Size).
@@ -90,29 +90,28 @@ The hand-off is built by `make views` (and `make signoff`) into build/views/: th
 
 ## Release 1.1 (open)
 
-Release 1.1 keeps the RTL and the bench of release 1.0 and changes the flow so that hold repair buffers only what its losses call for. The work so far, from the analysis of route-16's databases (runs/hold-1.rst):
+Release 1.1 keeps the RTL and the bench of release 1.0 and changes the flow so that hold repair buffers only what its losses call for. The changes, from the analysis of route-16's databases (runs/hold-1.rst) and the builds after it:
 
 - The FF scene gets per-layer values fitted on the nets of the 1,000 worst hold paths, scaled so that none is estimated more than 8% late (flow/layer_rc_ff.tcl, `make hold-fit`). The trunk and spine get one R and C per um of their own (flow/trunk_rc.tcl, `make trunk-fit`). Both are route-16 fits. After the tree, the clock nets are estimated as placed wires and the data nets on their global routes.
-- The tree stage repairs on a trial global route, so its hold loss to the global route fell from 16.7 ps (route-16) to 4.8 ps (route-17).
+- The tree stage repairs on a trial global route, so its hold loss to the global route fell from 16.7 ps (route-16) to 4.8 ps (route-17) and 0.0 ps (route-18).
 - Hold repair uses one cell, the allowed buffer with the most delay per area at FF, chosen by the kit set-up (BUFx2 in RVT, 14.7 ps).
-- The ECO keeps the full re-route (run eco-2).
+- Hold is repaired by endpoint class: scan links inside one clock leaf to 10 ps, every other endpoint to 26 ps (design review C17).
+- The ECO keeps the full re-route (runs eco-2 and eco-3).
 
-Route-17 is the build of this flow before the clock-net change (commit b0e9c22 with the ECO of 5ed424a), against release 1.0:
+Route-17 was built before the last two estimate and margin changes (commit b0e9c22 with the ECO of 5ed424a) and route-18 with all of them (commit d607842), against release 1.0:
 
-| Figure | Route-16 (release 1.0) | Route-17 |
-|---|---|---|
-| Sign-off / with `--release` | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 28 / 29 checks |
-| Hold buffers (`make hold-buffers`) | 15,524, 1,131.7 um2 | 2,748, 200.3 um2 |
-| Cells / design area | 57,395 / 35,033 um2 | 44,648 / 34,107 um2 |
-| Setup at SS, func / shift | +11.7 / +162.3 ps | +12.1 / +186.9 ps |
-| Hold at FF | +6.6 ps | +6.5 ps |
-| Skew at SS / FF | 61.3 / 52.3 ps | 59.9 / 55.4 ps |
-| Worst signal slew at SS | 313.9 ps | 302.8 ps |
-| Earliest core port register at SS | 34.7 ps ahead of the mean | 23.4 ps ahead |
-| Power at TT / IR drop on VDD (estimates) | 68.2 mW / 1.40% | 67.9 mW / 1.54% |
-| RC check mean / worst | 1.84% / -9.58% | 1.99% / -7.93% |
-| Mean clock arrival at SS, estimated against extracted | +75.4 ps | +11.5 ps |
-| Global-route loss, setup / FF hold | 19.8 / 24.4 ps (margins 40 / 35) | 27.7 / 38.5 ps (margins 40 / 15) |
+| Figure | Route-16 (release 1.0) | Route-17 | Route-18 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, one slew pin |
+| Hold buffers (`make hold-buffers`) | 15,524, 1,131.7 um2 | 2,748, 200.3 um2 | 4,755, 346.6 um2 |
+| Cells / design area | 57,395 / 35,033 um2 | 44,648 / 34,107 um2 | 46,641 / 34,252 um2 |
+| Setup at SS, func / shift | +11.7 / +162.3 ps | +12.1 / +186.9 ps | +16.8 / +201.2 ps |
+| Hold at FF | +6.6 ps | +6.5 ps | +9.9 ps |
+| Skew at SS / FF | 61.3 / 52.3 ps | 59.9 / 55.4 ps | 60.1 / 57.5 ps |
+| Worst signal slew at SS | 313.9 ps | 302.8 ps | 329.3 ps (limit 320) |
+| Earliest core port register at SS | 34.7 ps ahead of the mean | 23.4 ps ahead | 23.2 ps ahead |
+| Power at TT / IR drop on VDD (estimates) | 68.2 mW / 1.40% | 67.9 mW / 1.54% | 67.9 mW / 1.55% |
+| RC check mean / worst | 1.84% / -9.58% | 1.99% / -7.93% | 1.59% / -10.65% (limit 10%) |
+| Global-route loss, setup / FF hold | 19.8 / 24.4 ps (margins 40 / 35) | 27.7 / 38.5 ps (margins 40 / 15) | 25.8 / 1.0 inside one leaf, 17.7 other (margins 40 / 10, 26) |
 
-Route-17's hold loss at global route was over its margin, so the flow was changed again (clock nets as placed wires, global-route hold margin 22 ps) and run to global routing only (run cts-3, 8,685 hold buffers). Release 1.1 needs three full runs with one set of files and margins, each within its margins, and the closure build among them passing the sign-off, `signoff run --release` and every project check.
-
+Route-18 met the hold-buffer target of at most 6,000 with margins that cover their losses. Against route-16 its setup slack is better (+16.8 against +11.7 ps at SS), its earliest port register lies nearer the mean (23.2 against 34.7 ps ahead), and power fell from 68.2 to 67.9 mW. Skew at FF rose from 52.3 to 57.5 ps and the IR drop on VDD from 1.40% to 1.55%, both well inside their limits and as in route-17 (55.4 ps, 1.54%); the tree is balanced at SS, and neither rise has been traced to its cause. Its design area is 145 um2 above route-17's, nearly all of it the 2,007 more hold buffers (146.3 um2) that the 26 ps margin of the other class costs. It is no release: the ECO's full route moved one untouched scan link over the slew limit, one path of the RC check was extracted 10.65% above its estimate, and requirement 7 needs two more full runs with the same files and margins. Release 1.1 needs those three runs, each within its margins, and the closure build among them passing the sign-off, `signoff run --release` and every project check.
