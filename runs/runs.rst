@@ -276,3 +276,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 0
      - 46,641
      - 34,252
+   * - eco-3
+     - d607842, routing part changed
+     - ECO on route-18, touched nets and their neighbours routed again; 781 violations left, 735 of them on clock nets
+     - +0.017
+     - 0
+     - +0.008 (FF)
+     - 
+     - 781
+     - 46,641
+     - 34,252
