@@ -73,7 +73,7 @@ None of these fails a target of the specification in release 1.0.
 - Requirement 6 missed on route-18 on one of the 1,000 paths (-10.65%, mean 1.59%): two nets of one long buffered hop were extracted about 30% above their estimate. It held on route-16 with 0.42 points to spare (-9.58%) and on route-17 with 2.07 (-7.93%), and route-14 missed in the same way (-11.76%). The RC file is the route-2 fit, whose V1 and V2 values (24.7 and 28.7 ohm) are effective rather than physical (runs/rc-fit.rst).
 - Hold buffers: route-18 has 4,755 (346.6 um2) against route-16's 15,524 (1,131.7 um2), none of them on a link inside one leaf. The 26 ps margin of the other class costs more than route-17's 15 ps did (2,748), which its loss exceeded.
 - The register clock arrivals at FF still part from their global-route estimate by -17.3 to +15.9 ps from one leaf to another (route-18), which sets the hold loss of links between leaves and so the 26 ps margin.
-- The ECO still routes the whole block again after any repair (45 minutes of routing in route-18), which moves nets that it did not touch. Routing only the touched nets and the nets of their neighbours on route-18 kept every untouched net and left no slew pin over the limit, but ended with 781 violations after 77 minutes, 735 of them M1 and M2 spacing of clock nets that had lost their wires, mostly against the supply rails (run eco-3; eco-2 on route-16 stopped the same way).
+- The ECO still routes the whole block again after any repair (45 minutes of routing in route-18), which moves nets that it did not touch. Routing only the touched nets and the nets of their neighbours on route-18 kept every untouched net and left no slew pin over the limit, but ended with 781 violations after 77 minutes, 735 of them M1 and M2 spacing of clock nets that had lost their wires, mostly against the supply rails (run eco-3; eco-2 on route-16 was left with 758 M1 and M2 spacing violations).
 - The tree's branch balance adds whole delay stages of about 25 ps, so the port lead moves the port registers only in such steps (a lead of 15 ps gave the same tree as 25 ps). The earliest port register is 34.7 ps ahead of the mean at SS in route-16 and 23.4 ps in route-17, inside the sign-off's 50 ps.
 - The outline is 812.970 um tall in the built strip, against 813.240 um in the floorplan chapter's derivation, because the die height follows the synthesized cell area.
 - DESCRIPTORS at 40, the largest accepted value, leaves the block about 9,700 cells below the 48,000 estimate after synthesis (doc/specification.rst, Size).
