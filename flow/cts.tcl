@@ -495,7 +495,7 @@ puts "scan chains by leaf: $relinked links changed, links across leaves $links_b
 # electrical repair of the new links, as at stitching, since an unbuffered long link also slows
 # the functional loads of the flop output it shares
 estimate_wires placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # port budgets from the built tree
 # The SDC finds the registers' mean clock arrival when it is read, so the wires are estimated first.
@@ -628,7 +628,7 @@ read_sdc constraints/penola_fcx_flow.sdc
 report_stage_slack "cts before repair"
 
 # repair after the tree
-repair_design -slew_margin $margin(cts,slew) -cap_margin $margin(cts,slew)
+repair_design -slew_margin $margin(cts,slew) -cap_margin $margin(cts,slew) -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $margin(cts,setup) -repair_tns 100 -skip_gate_cloning
 # Hold repair keeps only the setup slack that it is given. Without -setup_margin it spent the
 # margin that setup repair had just made (route-13: 41.7 ps after setup repair, 2.5 ps after hold).

@@ -87,11 +87,10 @@ foreach bterm [$block getBTerms] {
     puts "eco: port buffer $name on [$bterm getName]"
 }
 puts "eco: $port_buffers input port buffers added"
-# A long hop of the strip can keep 170 um of wire behind one buffer, which repair on extracted
-# slew left as it was in route-8 (output5257/A at 403 ps before the ECO and 396 ps after), so
-# wires are also split at 140 um, below the 152 um and 170 um hops that kept their slew.
+# Repair on extracted slew alone left 170 um hops behind one buffer in route-8 (output5257/A at
+# 403 ps before the ECO and 396 ps after), so wires are split here too.
 repair_design -slew_margin $margin(detail_route,slew) -cap_margin $margin(detail_route,slew) \
-    -max_wire_length 140
+    -max_wire_length $max_wire_length
 repair_hold -hold_margin $margin(detail_route,hold)
 # Buffer removal took the port buffer off scan_in[20] in route-11, which the sign-off rejects.
 repair_timing -setup -setup_margin $margin(detail_route,setup) -skip_gate_cloning -skip_buffer_removal

@@ -21,10 +21,8 @@ read_sdc constraints/penola_fcx_flow.sdc
 report_stage_slack "global_route before repair"
 
 # repair on global-route parasitics
-# Wires are split at 140 um. Route-8 kept 170 um and 152 um hops behind single buffers, whose
-# extracted slew reached 396 ps at SS against the 320 ps limit.
 repair_design -slew_margin $margin(global_route,slew) -cap_margin $margin(global_route,slew) \
-    -max_wire_length 140
+    -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $margin(global_route,setup) -repair_tns 100 -skip_gate_cloning
 # Hold repair keeps the setup margin too (route-13: 30.9 ps after setup repair, 8.6 ps after hold).
 repair_hold_by_class $margin(global_route,leaf_hold) $margin(global_route,hold) $margin(global_route,setup)

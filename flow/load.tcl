@@ -2,6 +2,13 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source build/kit/kit.tcl
 suppress_message STA 1212
 
+# longest wire that electrical repair leaves behind one driver
+# OpenRCX puts each routed segment's coupling capacitance on its far node, where the estimate
+# spreads it along the wire, so a long wire extracts slower than its estimate by about half its
+# resistance times its coupling (20 ps on a 107 um M3 hop in route-19). At 100 um one such wire
+# stays within 3% of an 800 ps path.
+set max_wire_length 100
+
 proc vt_tag {vt} { return [string map {VT ""} $vt] }
 
 # The corner's Liberty, or with a scene name, that scene's in a session of several corners.

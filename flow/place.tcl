@@ -11,14 +11,40 @@ foreach {cell port} {TIELOx1 L TIEHIx1 H} {
     repair_tie_fanout [lindex [get_lib_pins */${cell}_ASAP7_75t_[vt_tag [lindex $kit(vt_list) 0]]/$port] 0]
 }
 
+# core reset synchronizer
+# Its loads span the strip and the placer sees only the net's bounding box, so it followed the
+# reset port to the north edge and its fanout ran 500 um south (route-19). It is held at the
+# centre of the strip, in the channel of the local-receive pair, through global placement and
+# legalized with the other cells after it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set synchronizer {}
+foreach cell [all_registers -cells] {
+    if {[string match u_core_reset.* [get_full_name $cell]]} {
+        lappend synchronizer [sta::sta_to_db_inst $cell]
+    }
+}
+if {[llength $synchronizer] < 2} {
+    error "place: [llength $synchronizer] core reset synchronizer flops found"
+}
+foreach inst $synchronizer {
+    $inst setLocation [expr {$center_x - [[$inst getMaster] getWidth] / 2}] $center_y
+    $inst setPlacementStatus FIRM
+}
+
 # global placement
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+foreach inst $synchronizer {
+    $inst setPlacementStatus PLACED
+}
 write_db build/place/global.odb
 
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length $max_wire_length
 write_db build/place/repaired.odb
 
 # timing repair

@@ -267,7 +267,7 @@ foreach inst [$block getInsts] {
 # A link can run from one flop to a flop far away, and a chain end to its port across the strip.
 # Left unbuffered, such nets broke the slew limit and cost over a nanosecond of setup at the tree.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 check_placement
 report_stage_slack stitch ss
