@@ -140,7 +140,7 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C7
      - Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes. Once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit (24 pins in route-8, 146 in route-11), and they carried the RC check's worst paths.
      - high
-     - ``set_max_fanout 16`` in the flow constraints, so every repair splits such nets. Wires are also split at 140 um from global routing on.
+     - ``set_max_fanout 16`` in the flow constraints, so every repair splits such nets. Wires are also split at 100 um from placement on (finding C20).
      - runs route-12 and route-13 (11 slew pins over before route-12's ECO, against 53 in route-11); sign-off electrical check passes on route-13
    * - C8
      - The tree builder places the last buffers of a branch on the line of its parent. Port-tap leaf buffers stood on the centre line up to 95 um from registers at the edges, their clock pins reached 77 ps of slew at TT (route-8), and their extracted arrival came out up to 70 ps earlier than the estimate that the balance used (route-11).
@@ -202,3 +202,8 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
      - low
      - The outstanding charge is 768 less the credit of the same cycle, and the return check also counts a return taken in the cycle before, which is not yet in the credit.
      - ``test=credit_starved`` (100 reads of the link status while returns arrive and frames start)
+   * - C20
+     - The RC check of route-19 came to a mean error of 3.44% against 3%. OpenRCX puts each routed segment's coupling capacitance on its far node (1,158 of 1,188 two-pin nets with a segment over 800 ohm), so a long hop extracts slower than its estimate. The core reset synchronizer sat beside its pin on the north edge, its fanout ran 500 um south in hops of about 100 um, and those paths were 486 of the 1,000 worst, estimated 4.55% low on average.
+     - medium
+     - The core reset synchronizer is held at the centre of the strip through global placement. Every electrical repair splits wires at 100 um, from placement on.
+     - run route-20; ``make rc-check``

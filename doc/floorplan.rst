@@ -108,6 +108,8 @@ North band
 
 A band of 12 um along the north edge, above the north macros, holds the port buffers of the north pins, the management-clock half of the register bridge with its synchronizers, and the entry of both clocks. Its height gives 250 M4 tracks and 187 M6 tracks for the east-to-west routing of the register port, whose pins take the west part of the edge.
 
+The core reset enters in the band, but its synchronizer is placed at the centre of the strip, in the channel of the local-receive pair, because its loads lie along the whole strip. The placer sees only the bounding box of the reset net, which is the same wherever the driver sits, so it had put the synchronizer beside the reset pin, and the reset ran 500 um south to the buffer managers' descriptors (route-19). From the centre no load is more than half the strip away.
+
 Pins
 ----
 
@@ -252,7 +254,9 @@ Signal layers
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M1 carries only the rails, and M8 and M9 only the grid. M3, M5 and M7 run along the strip and carry the long hops between the ends and the middle, while M2, M4 and M6 cross it.
 
-Repair holds every signal net to 16 loads and splits wires at 140 um from global routing on. Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes, and once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit, about twice the estimate (route-8, route-11). They also carried the worst paths of the RC check. With the fanout limit, 11 pins were over the slew limit before the ECO of route-12 (53 in route-11), and the RC check's worst path came to -9.80%.
+Repair holds every signal net to 16 loads and, from placement on, splits wires at 100 um. Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes, and once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit, about twice the estimate (route-8, route-11). They also carried the worst paths of the RC check. With the fanout limit, 11 pins were over the slew limit before the ECO of route-12 (53 in route-11), and the RC check's worst path came to -9.80%.
+
+OpenRCX puts the coupling capacitance of each routed segment on the segment's far node, while the global-route estimate spreads it along the wire. A long hop therefore extracts slower than its estimate by about half its resistance times its coupling capacitance. In route-19 a 107 um M3 hop of the core reset fanout (3.3 kohm, 15.3 fF of coupling) came to 57.2 ps extracted against 36.8 ps estimated, and a 26 fF hop behind one repair buffer in local transmit to 86.4 ps against 45.8 ps. At 100 um such a hop costs about 20 ps, so a path of 800 ps with one of them stays within the 3% of the RC check.
 
 Timing budgets
 --------------
