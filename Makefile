@@ -53,6 +53,6 @@ stage-slack:
 # route-17 with the FF fit on the clock nets as well and one global-route hold margin of 15 ps
 # (runs/route-17.rst). Route-18 was built with the present files before the ECO reported its slack
 # after repair, so it gives no detailed-route loss.
-MARGIN_RUNS := route-18 route-19
+MARGIN_RUNS := route-18 route-19 route-20
 stage-margins:
 	python3 scripts/stage_margins.py check runs/stage_slack.csv flow/margins.tcl $(MARGIN_RUNS)
