@@ -206,4 +206,4 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
      - The RC check of route-19 came to a mean error of 3.44% against 3%. OpenRCX puts each routed segment's coupling capacitance on its far node (1,158 of 1,188 two-pin nets with a segment over 800 ohm), so a long hop extracts slower than its estimate. The core reset synchronizer sat beside its pin on the north edge, its fanout ran 500 um south in hops of about 100 um, and those paths were 486 of the 1,000 worst, estimated 4.55% low on average.
      - medium
      - The core reset synchronizer is held at the centre of the strip through global placement. Every electrical repair splits wires at 100 um, from placement on.
-     - run route-20; ``make rc-check``
+     - run route-20 (``make rc-check``: mean 2.78%, worst -7.88%; 14 of the 1,000 paths start at the synchronizer)

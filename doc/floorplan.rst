@@ -352,7 +352,7 @@ The tree stage repairs on a trial global route, and every stage after the tree e
 
 Hold is repaired by endpoint class at the tree and at global route (design review C17). A scan link whose two flops hang on the same clock leaf net carries no error of the clock estimate between branches. Such links keep at least 9 ps of FF hold without a buffer and lose at most 3.3 ps from global to detailed routing, so they repair to 10 ps. Every other endpoint (links between leaves, D pins, macro inputs and ports) repairs to 26 ps, above the largest loss of that class. One margin for both classes either buffered nearly every link inside a leaf (route-16 at 35 ps: 15,524 hold buffers; run cts-3 at 22 ps: 8,685 at global route) or lay below the loss of the other class (route-17 at 15 ps: 38.5 ps lost). Every stage with both corners loaded reports the worst FF hold of each class, and the table judges each class against its own margin.
 
-.. list-table:: Margins of flow/margins.tcl against the largest loss of route-18 and route-19, the full builds with them (ps)
+.. list-table:: Margins of flow/margins.tcl against the largest loss of route-18, route-19 and route-20, the full builds with them (ps)
    :header-rows: 1
 
    * - Stage
@@ -362,23 +362,23 @@ Hold is repaired by endpoint class at the tree and at global route (design revie
      - Hold loss, inside one leaf / other
    * - placement
      - 155
-     - 134.8
+     - 197.7 (route-20)
      - none
      - 
    * - tree
      - 40
      - 21.3
      - 10 / 26
-     - 0.0 / 0.0
+     - 0.0 / 0.3
    * - global route
      - 40
      - 29.3
      - 10 / 26
-     - 1.2 / 17.7
+     - 2.8 / 28.4 (route-20)
    * - detailed route, ECO repair to new route
      - 15
-     - 2.4
+     - 8.7
      - 8
-     - 0.3
+     - 1.2
 
-The detailed-route loss is measured on route-19 alone, since route-18's ECO did not report its timing after repair. Two runs are fewer than the three that requirement 7 asks for, so ``make stage-margins`` fails. Route-19 carries 4,348 hold buffers, 1,960 of them on scan inputs.
+Two margins do not cover route-20's losses, so ``make stage-margins`` fails. The placement loss of route-20 is one endpoint in the line-receive buffer, whose launching flop took a scan link at stitching (clock to output 57.5 ps to 130.8 ps) and was then clocked 114.7 ps after the capturing flop by the tree. The global-route hold loss is one scan link between clock leaves whose capture clock came 33.2 ps later extracted than estimated at FF. The detailed-route loss is measured on route-19 and route-20 only, since route-18's ECO did not report its timing after repair. Route-20 carries 5,121 hold buffers, 2,447 of them on scan inputs.

@@ -296,3 +296,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 0
      - 46,636
      - 34,262
+   * - route-20
+     - c57b8c8 (sign-off again at 8a102f4)
+     - sign-off, SIGNOFF PASS; core reset synchronizer at the centre and wires split at 100 um; RC check passes (2.78%); stage margins missed on placement setup (197.7 ps) and global-route hold (28.4 ps)
+     - +0.026
+     - 0
+     - +0.007 (FF)
+     - 0
+     - 0
+     - 47,714
+     - 34,354
