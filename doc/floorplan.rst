@@ -381,4 +381,4 @@ Hold is repaired by endpoint class at the tree and at global route (design revie
      - 8
      - 1.2
 
-Two margins do not cover route-20's losses, so ``make stage-margins`` fails. The placement loss of route-20 is one endpoint in the line-receive buffer, whose launching flop took a scan link at stitching (clock to output 57.5 ps to 130.8 ps) and was then clocked 114.7 ps after the capturing flop by the tree. The global-route hold loss is one scan link between clock leaves whose capture clock came 33.2 ps later extracted than estimated at FF. The detailed-route loss is measured on route-19 and route-20 only, since route-18's ECO did not report its timing after repair. Route-20 carries 5,121 hold buffers, 2,447 of them on scan inputs.
+Two margins do not cover route-20's losses, so ``make stage-margins`` fails. The placement loss of route-20 is one endpoint in the line-receive buffer. After stitching its launching flop also drives a scan link (clock to output 130.8 ps, against 57.5 ps for the worst launching flop at placement), and the tree clocks the launching flop 114.7 ps after the capturing one. The global-route hold loss is one scan link between clock leaves whose capture clock came 33.2 ps later extracted than estimated at FF. The detailed-route loss is measured on route-19 and route-20 only, since route-18's ECO did not report its timing after repair. Route-20 carries 5,121 hold buffers, 2,447 of them on scan inputs.

@@ -107,7 +107,7 @@ Route-20 was built with route-19's estimate files and margins, so it is the thir
 
 Requirement 7 is missed on route-20. The table holds three full runs for placement, the tree and global routing and two for the detailed route, and two margins do not cover route-20's losses.
 
-The placement loss is taken at one endpoint, ``u_line_buffer.uncorrectable_event``, which had 155.2 ps at placement (156.5 ps in route-19). Scan stitching joined a scan link to the output of its launching flop, ``transport_codeword[51]``, whose load rose from 1.2 fF to 14.5 fF and whose clock to output rose from 57.5 ps to 130.8 ps at 188 ps of slew, so the endpoint came to 68.2 ps at stitching (96.2 ps in route-19, where the same kind of link loaded ``transport_codeword[12]`` with 12.1 fF). The tree then clocked the launching flops 114.7 ps after the capturing one. Both parts come from where links and leaves fall, which the two changes of this run moved, and neither was in view when the 155 ps margin was set.
+The placement loss is taken at one endpoint, ``u_line_buffer.uncorrectable_event``, which had 155.2 ps at placement (156.5 ps in route-19). At placement its worst path starts at ``transport_codeword[61]``, whose output carries 1.2 fF (clock to output 57.5 ps). After scan stitching it starts at ``transport_codeword[51]``, whose output also drives a scan link, 14.5 fF in all (clock to output 130.8 ps at 188 ps of slew), and the endpoint came to 68.2 ps (96.2 ps in route-19, where ``transport_codeword[12]`` carried 12.1 fF). On the tree stage's database the worst launching flop, ``transport_codeword[31]``, is clocked 114.7 ps after the capturing one. Both parts depend on where scan links and clock leaves fall. Which of this run's two changes moved them was not traced.
 
 The global-route hold loss is the scan link between clock leaves described above, whose capture clock came 33.2 ps later extracted than estimated. Route-18 found offsets of -17.3 to +15.9 ps between leaves at FF, and the 26 ps margin was set from them.
 

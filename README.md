@@ -66,7 +66,7 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 
 ## Open items
 
-- Requirement 7: route-18, route-19 and route-20 are the three full runs with the present estimate files and margins, and two margins do not cover route-20's losses. Placement lost 197.7 ps of setup against 155 ps at one endpoint in the line-receive buffer, whose launching flop took a scan link at stitching (clock to output 57.5 ps to 130.8 ps) and was then clocked 114.7 ps after the capturing flop. Global route lost 28.4 ps of FF hold outside one clock leaf against 26 ps on one scan link between leaves, whose capture clock came 33.2 ps later extracted than estimated. The detailed-route loss has two runs (route-19 and route-20). A margin set from these losses calls for three new runs with it (runs/route-20.rst).
+- Requirement 7: route-18, route-19 and route-20 are the three full runs with the present estimate files and margins, and two margins do not cover route-20's losses. Placement lost 197.7 ps of setup against 155 ps at one endpoint in the line-receive buffer, where after stitching the launching flop also drives a scan link (clock to output 130.8 ps, against 57.5 ps for the worst launching flop at placement) and the tree clocks the launching flop 114.7 ps after the capturing one. Global route lost 28.4 ps of FF hold outside one clock leaf against 26 ps on one scan link between leaves, whose capture clock came 33.2 ps later extracted than estimated. The detailed-route loss has two runs (route-19 and route-20). A margin set from these losses calls for three new runs with it (runs/route-20.rst).
 - The RC check passes on route-20 (2.78% mean), with 0.22 points to spare. Its largest class of paths, 260 from the write buffer of local receive into the local-receive buffer, is estimated 4.96% low on average. On the one path traced, the loads of weak gates there are about 28% above their estimate, a capacitance error rather than a long hop. Repair warns (RSZ-0065) that its own estimate finds 152 um the fastest wire length; the 100 um limit follows the extraction instead (doc/floorplan.rst, Signal layers).
 - The tree stage held its own setup margin on route-20 (40.3 ps against 40) and its first hold pass did not stop early. On route-18 (37.3 ps) and route-19 (1.0 ps, one clock-gate enable taken from 42.4 ps by hold repair and legalization) it did not, and the first hold pass stopped with RSZ-0064. Neither the earlier behaviour nor the change has been traced.
 - The ECO routes the whole block again after any repair (18 cells changed on route-20), which moves nets that it did not touch. A second round repairs and routes again when the new route leaves a pin over the slew or capacitance limit; it did not run on route-19 or route-20, so it has not been seen to run. The margin table reads the first round's loss only, so a second round's own loss from its repair to its route would go unjudged. Routing only the touched nets did not converge on route-16 and route-18 (runs eco-2 and eco-3). No ECO script or patch is kept outside the flow: those two runs used copies of the ECO stage whose routing part was replaced, and the copies were not kept.
