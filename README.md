@@ -13,7 +13,7 @@ The main line is not signed off. Its clean build, run route-20 (commit c57b8c8),
 Release 1.0 (route-16, commit 9b4426d) is the last build that met both exit criteria. It carries two faults at the ports that the bench found later and that the main line repairs (design review C18 and C19): fewer than six primitive signals between frames after a link reset from the array, and a link status whose credit and outstanding charge come from different cycles. The RTL is frozen at commit bc2e65d (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
 
 | Target | Specification | Measured | Run, commit |
-|---|---|---|---|---|
+|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +0.026 ns at SS in func, +0.142 ns in shift; met at TT and FF | route-20, c57b8c8 |
 | Hold at FF | met | +0.007 ns in func and shift, met at every corner | route-20, c57b8c8 |
 | Management clock | 10 ns | met in both modes at every corner | route-20, c57b8c8 |
