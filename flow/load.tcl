@@ -44,10 +44,13 @@ proc read_flow_constraints {} {
 }
 
 # wire parasitics, placement or global_routing
-# Clock nets are estimated as placed wires on the clock wire values, as the tree stage balances
-# them. On global routes the FF fit, made on hold-path nets, put the clock nets at FF up to 48 ps
-# early (route-17). The trunk and spine nets run under twice the spacing, which the per-layer values
-# do not see, so they get values of their own.
+# Clock nets below the taps are estimated from their global routes once these exist. As placed
+# wires they put the wide nets of two taps up to 22 ps early against extraction at FF, so hold
+# between clock leaves lost up to 30.8 ps from global to detailed routing on route-20's databases;
+# from the global routes it lost at most 19.5 ps (99th percentiles 12.0 and 7.6 ps). The FF values
+# put every register clock about 19 ps early, which hold between registers does not see. The trunk
+# and spine nets run under twice the spacing, which the per-layer values do not see, so they get
+# values of their own.
 proc estimate_wires {source} {
     estimate_parasitics -$source
     set trunk {}
@@ -55,8 +58,6 @@ proc estimate_wires {source} {
         if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
         if {[regexp {^clock_(trunk|spine)_[0-9]+_net$} [get_full_name $net]]} {
             lappend trunk $net
-        } elseif {$source ne "placement"} {
-            est::estimate_parasitic_net $net
         }
     }
     if {![llength $trunk]} return

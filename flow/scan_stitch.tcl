@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/margins.tcl
 read_corner_liberty SS
 read_db build/place/place.odb
 read_flow_constraints
@@ -268,8 +269,18 @@ foreach inst [$block getInsts] {
 # Left unbuffered, such nets broke the slew limit and cost over a nanosecond of setup at the tree.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+
+# timing repair of the links
+# A link loads the output of the flop that launches it, which placement timed without the link.
+# It is repaired here to placement's own margin, so that the tree stage loses only to its clock
+# arrivals (route-20: 154.0 ps at placement, 68.2 ps after stitching at one endpoint whose
+# launching flop drove a 14.5 fF link).
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $margin(place,setup) -repair_tns 100 -skip_gate_cloning
 detailed_placement
 check_placement
+estimate_parasitics -placement
 report_stage_slack stitch ss
 
 # report
