@@ -492,12 +492,10 @@ while {$found} {
 }
 puts "scan chains by leaf: $relinked links changed, links across leaves $links_before before and $links_after after, $removed link buffers removed"
 
-# electrical and timing repair of the new links, as at stitching, since a link also slows the
-# functional loads of the flop output it shares. The clocks are still ideal here, so the timing
-# repair works to placement's margin.
+# electrical repair of the new links, as at stitching, since an unbuffered long link also slows
+# the functional loads of the flop output it shares
 estimate_wires placement
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $margin(place,setup) -repair_tns 100 -skip_gate_cloning
 
 # port budgets from the built tree
 # The SDC finds the registers' mean clock arrival when it is read, so the wires are estimated first.
