@@ -136,7 +136,7 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
      - Placement setup lost up to 151 ps to the tree, over its 110 ps margin.
      - low
      - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route setup margin is set from the largest loss of full runs, 40 ps (35.6 ps in route-13). The hold margins were 35 ps (31.7 ps lost in route-14) until findings C13 to C16 changed the estimate; they are now set by endpoint class at the tree and at global route, 10 ps for scan links inside one clock leaf and 26 ps for every other endpoint (finding C17).
-     - ``make stage-margins`` over the runs in ``MARGIN_RUNS`` (runs/stage_slack.csv); route-8 to route-16 passed with the earlier margins; route-18 is the one full run with the present ones
+     - ``make stage-margins`` over the runs in ``MARGIN_RUNS`` (runs/stage_slack.csv); route-8 to route-16 passed with the earlier margins; route-21 is the one full run with the present margins and flow, within every margin
    * - C7
      - Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes. Once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit (24 pins in route-8, 146 in route-11), and they carried the RC check's worst paths.
      - high
@@ -185,7 +185,7 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
    * - C16
      - ``set_layer_rc`` sets a layer's values for every net on it, so the FF fit made on hold-path nets also set the clock nets at FF, and their arrivals came out of extraction 22.6 ps later than estimated on average. On the ``mgmt_clk`` branch behind the register bridge's cloned clock gate the estimate was 48.5 ps early, and ``scan_out[20]``, whose port budget counts from a register on that branch, went from +21.9 ps at global route to -23.8 ps extracted (route-17).
      - medium
-     - After the tree every clock net is estimated as a placed wire on the clock wire values, as the tree stage balances them, and the trunk and spine on their own values. The data nets keep the global routes and the FF fit.
+     - After the tree every clock net was estimated as a placed wire on the clock wire values, as the tree stage balances them, and the trunk and spine on their own values. The data nets keep the global routes and the FF fit. Replaced by C21 once global routes exist.
      - route-17's databases (``scan_out[20]`` estimated at -12.1 ps, global-route loss 21.6 ps); run cts-3 to global route; no full build yet
    * - C17
      - With one hold margin for every endpoint, the margin either lay above the FF hold slack that the scan links inside one clock leaf keep without a buffer, and buffered nearly all of them (run cts-3 at 22 ps: 8,685 hold buffers at global route), or lay below the loss of the other endpoints (route-17 at 15 ps: 38.5 ps lost). On route-17's databases the links inside one leaf lose at most 3.3 ps from global to detailed routing and the links between leaves, D pins and ports up to 21.6 ps, through the clock estimate between branches.
@@ -207,3 +207,8 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
      - medium
      - The core reset synchronizer is held at the centre of the strip through global placement. Every electrical repair splits wires at 100 um, from placement on.
      - run route-20 (``make rc-check``: mean 2.78%, worst -7.88%; 14 of the 1,000 paths start at the synchronizer)
+   * - C21
+     - Route-20 lost 197.7 ps of setup from placement to the tree against a margin of 155 ps, and 28.4 ps of FF hold outside one clock leaf from global to detailed routing against 26 ps. Scan stitching put a 14.5 fF link on the output of a flop that placement had timed without it, and the endpoint went from 154.0 ps at placement to 68.2 ps after stitching. Below two taps of the tree, the clock nets estimated as placed wires came out of extraction up to 22 ps later at their leaf buffers, so one scan link between leaves went from 28.4 ps estimated to -2.4 ps extracted. On route-20's databases hold outside one leaf lost up to 30.8 ps with that estimate and up to 19.5 ps with the clock nets on their global routes, and the port endpoints of C16 lost at most 2.7 ps.
+     - medium
+     - Scan stitching repairs setup to placement's margin after its electrical repair. Once global routes exist, the clock nets below the taps are estimated from them, and the trunk and spine keep their own values.
+     - run route-21 (placement to the tree 149.8 ps against 155; global to detailed routing, FF hold outside one leaf 12.9 ps against 26)

@@ -346,13 +346,13 @@ All paths close at SS in LVT with at least 330 ps to spare, which also covers a 
 Stage margins
 -------------
 
-Each stage repairs setup and hold to a margin, and the margin must cover the slack lost from the end of that stage to the next timing: placement to the tree before its repair, the tree to global route before its repair, and global to detailed routing. Detailed routing has no repair of its own, so its margins are the ECO's. The ECO repairs on the route stage's extraction, with the nets that it edits estimated, and then routes the whole block again, so its loss runs from its timing after repair to the extraction of the new route. Placement has no hold margin, because it times on ideal clocks and hold is first repaired at the tree. At the tree and at global route, hold repair is given the stage's setup margin too, so that it cannot spend it. The losses are measured on full builds made with the present estimate files and margins, recorded in runs/stage_slack.csv, and judged by ``make stage-margins``. Setup is read at SS and hold at FF, as worst slack before and after.
+Each stage repairs setup and hold to a margin, and the margin must cover the slack lost from the end of that stage to the next timing: placement to the tree before its repair, the tree to global route before its repair, and global to detailed routing. Detailed routing has no repair of its own, so its margins are the ECO's. The ECO repairs on the route stage's extraction, with the nets that it edits estimated, and then routes the whole block again, so its loss runs from its timing after repair to the extraction of the new route. Placement has no hold margin, because it times on ideal clocks and hold is first repaired at the tree. At the tree and at global route, hold repair is given the stage's setup margin too, so that it cannot spend it. The losses are measured on full builds made with the present estimate files, margins and flow, recorded in runs/stage_slack.csv, and judged by ``make stage-margins``. Setup is read at SS and hold at FF, as worst slack before and after.
 
-The tree stage repairs on a trial global route, and every stage after the tree estimates the clock nets as placed wires, the trunk and spine on their own fitted values, and the data nets at FF on values fitted to hold paths (design review C13 to C16).
+The tree stage balances its branches on clock nets estimated as placed wires and then repairs on a trial global route. From there on every stage estimates the clock nets below the taps on their global routes, the trunk and spine on their own fitted values, and the data nets at FF on values fitted to hold paths (design review C13 to C16 and C21). Scan stitching repairs the setup of its links to placement's margin, so the placement margin covers what the tree stage adds: its clock arrivals and the links that it orders by clock leaf. Those links get electrical repair only, since timing repair at that point stops on the trunk's spacing rule (ODB-0445, no undo for a non-default rule).
 
 Hold is repaired by endpoint class at the tree and at global route (design review C17). A scan link whose two flops hang on the same clock leaf net carries no error of the clock estimate between branches. Such links keep at least 9 ps of FF hold without a buffer and lose at most 3.3 ps from global to detailed routing, so they repair to 10 ps. Every other endpoint (links between leaves, D pins, macro inputs and ports) repairs to 26 ps, above the largest loss of that class. One margin for both classes either buffered nearly every link inside a leaf (route-16 at 35 ps: 15,524 hold buffers; run cts-3 at 22 ps: 8,685 at global route) or lay below the loss of the other class (route-17 at 15 ps: 38.5 ps lost). Every stage with both corners loaded reports the worst FF hold of each class, and the table judges each class against its own margin.
 
-.. list-table:: Margins of flow/margins.tcl against the largest loss of route-18, route-19 and route-20, the full builds with them (ps)
+.. list-table:: Margins of flow/margins.tcl against the losses of route-21, the one full build with them and the present flow (ps)
    :header-rows: 1
 
    * - Stage
@@ -362,23 +362,23 @@ Hold is repaired by endpoint class at the tree and at global route (design revie
      - Hold loss, inside one leaf / other
    * - placement
      - 155
-     - 197.7 (route-20)
+     - 149.8
      - none
      - 
    * - tree
      - 40
-     - 21.3
+     - 2.5
      - 10 / 26
-     - 0.0 / 0.3
+     - 0.0 / 0.0
    * - global route
      - 40
-     - 29.3
+     - 28.1
      - 10 / 26
-     - 2.8 / 28.4 (route-20)
+     - 1.5 / 12.9
    * - detailed route, ECO repair to new route
      - 15
-     - 8.7
+     - 10.3
      - 8
-     - 1.2
+     - -0.5
 
-Two margins do not cover route-20's losses, so ``make stage-margins`` fails. The placement loss of route-20 is one endpoint in the line-receive buffer. After stitching its launching flop also drives a scan link (clock to output 130.8 ps, against 57.5 ps for the worst launching flop at placement), and the tree clocks the launching flop 114.7 ps after the capturing one. The global-route hold loss is one scan link between clock leaves whose capture clock came 33.2 ps later extracted than estimated at FF. The detailed-route loss is measured on route-19 and route-20 only, since route-18's ECO did not report its timing after repair. Route-20 carries 5,121 hold buffers, 2,447 of them on scan inputs.
+Every loss of route-21 lies within its margin, but the table holds one full run against the three that requirement 7 asks for, so ``make stage-margins`` fails. Route-18 to route-20 were built with the same estimate files and margins but an earlier flow, and are not counted. The placement loss of route-21 is one endpoint in the line-receive buffer, ``uncorrectable_event``, whose launching flop the tree clocks 115 ps after the capturing one, with 5.2 ps of the margin left. Route-21 carries 4,737 hold buffers, 2,355 of them on scan inputs.
