@@ -272,9 +272,9 @@ repair_design -max_wire_length $max_wire_length
 
 # timing repair of the links
 # A link loads the output of the flop that launches it, which placement timed without the link.
-# It is repaired here to placement's own margin, so that the tree stage loses only to its clock
-# arrivals (route-20: 154.0 ps at placement, 68.2 ps after stitching at one endpoint whose
-# launching flop drove a 14.5 fF link).
+# It is repaired here to placement's own margin, so that the tree stage loses only what it adds,
+# its clock arrivals and the links that it orders by leaf (route-20: 154.0 ps at placement,
+# 68.2 ps after stitching at one endpoint whose launching flop drove a 14.5 fF link).
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $margin(place,setup) -repair_tns 100 -skip_gate_cloning

@@ -145,6 +145,8 @@ The sign-off gave SIGNOFF PASS, and ``signoff run signoff/penola_fcx.toml --rele
     SIGNOFF PASS penola_fcx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS penola_fcx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+After the pending list was keyed to route-21 (commit dc4ccd1), ``make signoff SIGNOFF_FLAGS=--record`` in the same build folder rebuilt nothing and gave SIGNOFF PASS again (28 passed), with the same record.
+
 The project's checks::
 
     clock_skew ss: 7882 registers, latency 620.0 to 689.4 ps, mean 660.8 ps, skew 69.5 ps (limit 80)

@@ -307,7 +307,7 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 47,714
      - 34,354
    * - route-21
-     - 1195612
+     - 1195612 (sign-off again at dc4ccd1)
      - sign-off, SIGNOFF PASS; scan links repaired at stitching and clock nets estimated on their global routes; RC check passes (2.29%); every stage loss within its margin, one full run of three; a first build at 23ce786 stopped at the tree stage (ODB-0445)
      - +0.006
      - 0

@@ -8,7 +8,7 @@ The picture is the routed strip of run route-21, 83.4 um by 813.2 um, north at t
 
 ## Status
 
-The main line is not signed off. Its clean build, run route-21 (commit 1195612), gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and `signoff run signoff/penola_fcx.toml --release` on the same build gave SIGNOFF PASS with the release bars (29 checks passed, none open). Every check of the project's own passed on it but one: the RC check of requirement 6 passes (mean 2.29%, worst path -9.53%), and every stage loss of route-21 lies within its margin, but the stage-margin table of requirement 7 holds one full run with the present estimate files, margins and flow against the three that it asks for. That miss stands in signoff/pending. The picture and the table below are route-21's.
+The main line is not signed off. Its clean build, run route-21 (commit 1195612), gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), again after the pending list was keyed to route-21 (commit dc4ccd1, sign-off run again on the same build), and `signoff run signoff/penola_fcx.toml --release` on the same build gave SIGNOFF PASS with the release bars (29 checks passed, none open). Every check of the project's own passed on it but one: the RC check of requirement 6 passes (mean 2.29%, worst path -9.53%), and every stage loss of route-21 lies within its margin, but the stage-margin table of requirement 7 holds one full run with the present estimate files, margins and flow against the three that it asks for. That miss stands in signoff/pending. The commits after 1195612 change the documents, the records, the pending list, `MARGIN_RUNS` and one comment in flow/scan_stitch.tcl. The picture and the table below are route-21's.
 
 Release 1.0 (route-16, commit 9b4426d) is the last build that met both exit criteria. It carries two faults at the ports that the bench found later and that the main line repairs (design review C18 and C19): fewer than six primitive signals between frames after a link reset from the array, and a link status whose credit and outstanding charge come from different cycles. The RTL is frozen at commit bc2e65d (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
 
