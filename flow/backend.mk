@@ -40,9 +40,12 @@ build/route/global.odb: build/route/global_inputs.md5
 build/route/detail_inputs.md5: build/route/global.odb flow/load.tcl flow/detail_route.tcl flow/kit_vias.tcl FORCE
 	$(call stamp)
 
-# Detailed routing is most of the run, so it gets eight threads, pinned like the other stages.
+# Detailed routing and the ECO's route are most of the run, so they get eight threads, pinned like
+# the other stages. ROUTE_THREADS can set another count for a run of its own.
+ROUTE_THREADS ?= 8
+
 build/route/route.odb: build/route/detail_inputs.md5
-	openroad -exit -no_init -threads 8 -log build/route/detail.log flow/detail_route.tcl
+	openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/route/detail.log flow/detail_route.tcl
 
 # ECO on the routed database: slew, hold and setup repair on extracted parasitics, then the
 # block is routed again
@@ -53,9 +56,9 @@ build/eco/inputs.md5: build/route/route.odb flow/load.tcl flow/eco.tcl flow/kit_
 # A second round repairs and routes again where the first round's route left a pin over the slew
 # or capacitance limit.
 build/eco/eco.odb: build/eco/inputs.md5
-	openroad -exit -no_init -threads 8 -log build/eco/eco.log flow/eco.tcl
+	openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/eco/eco.log flow/eco.tcl
 	if grep -q '^eco: [0-9]* pins over the slew or capacitance limit after round 1' build/eco/eco.log; then \
-		ECO_ROUND=2 openroad -exit -no_init -threads 8 -log build/eco/eco_2.log flow/eco.tcl && \
+		ECO_ROUND=2 openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/eco/eco_2.log flow/eco.tcl && \
 		cp build/eco/eco_2.odb $@; \
 	else \
 		cp build/eco/eco_1.odb $@; \
