@@ -50,7 +50,7 @@ stage-slack:
 # The losses are judged on the full runs built with the present estimate files (flow/layer_rc.tcl,
 # flow/layer_rc_ff.tcl, flow/trunk_rc.tcl), margins and flow. Route-18 to route-20 had the same
 # files and margins, but stitching left its links without timing repair and the clock nets were
-# estimated as placed wires after the tree.
-MARGIN_RUNS := route-21
+# estimated as placed wires after the tree. Route-22 and route-23 repeat route-21 exactly.
+MARGIN_RUNS := route-21 route-22 route-23
 stage-margins:
 	python3 scripts/stage_margins.py check runs/stage_slack.csv flow/margins.tcl $(MARGIN_RUNS)
