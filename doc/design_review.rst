@@ -136,7 +136,7 @@ The closure builds found faults in the flow rather than in the plan. Each one ch
      - Placement setup lost up to 151 ps to the tree, over its 110 ps margin.
      - low
      - The gate fix above cut the loss to 96.5 ps (route-8), and the margin is set to 155 ps from all measured losses. The global-route setup margin is set from the largest loss of full runs, 40 ps (35.6 ps in route-13). The hold margins were 35 ps (31.7 ps lost in route-14) until findings C13 to C16 changed the estimate; they are now set by endpoint class at the tree and at global route, 10 ps for scan links inside one clock leaf and 26 ps for every other endpoint (finding C17).
-     - ``make stage-margins`` over the runs in ``MARGIN_RUNS`` (runs/stage_slack.csv); route-8 to route-16 passed with the earlier margins; route-21 is the one full run with the present margins and flow, within every margin
+     - ``make stage-margins`` over the runs in ``MARGIN_RUNS`` (runs/stage_slack.csv); route-8 to route-16 passed with the earlier margins; route-21 to route-23, the three full runs with the present margins and flow, lie within every margin (the three repeat one another exactly)
    * - C7
      - Nets of 34 to 103 loads in one cluster are routed on M2 and M3 with two to three times the cuts of their global routes. Once extracted their loads reached 400 to 515 ps of slew at SS against the 320 ps limit (24 pins in route-8, 146 in route-11), and they carried the RC check's worst paths.
      - high

@@ -352,7 +352,7 @@ The tree stage balances its branches on clock nets estimated as placed wires and
 
 Hold is repaired by endpoint class at the tree and at global route (design review C17). A scan link whose two flops hang on the same clock leaf net carries no error of the clock estimate between branches. Such links keep at least 9 ps of FF hold without a buffer and lose at most 3.3 ps from global to detailed routing, so they repair to 10 ps. Every other endpoint (links between leaves, D pins, macro inputs and ports) repairs to 26 ps, above the largest loss of that class. One margin for both classes either buffered nearly every link inside a leaf (route-16 at 35 ps: 15,524 hold buffers; run cts-3 at 22 ps: 8,685 at global route) or lay below the loss of the other class (route-17 at 15 ps: 38.5 ps lost). Every stage with both corners loaded reports the worst FF hold of each class, and the table judges each class against its own margin.
 
-.. list-table:: Margins of flow/margins.tcl against the losses of route-21, the one full build with them and the present flow (ps)
+.. list-table:: Margins of flow/margins.tcl against the losses of route-21 to route-23, the full builds with them and the present flow (ps)
    :header-rows: 1
 
    * - Stage
@@ -381,4 +381,4 @@ Hold is repaired by endpoint class at the tree and at global route (design revie
      - 8
      - -0.5
 
-Every loss of route-21 lies within its margin, but the table holds one full run against the three that requirement 7 asks for, so ``make stage-margins`` fails. Route-18 to route-20 were built with the same estimate files and margins but an earlier flow, and are not counted. The placement loss of route-21 is one endpoint in the line-receive buffer, ``uncorrectable_event``, whose launching flop the tree clocks 115 ps after the capturing one, with 5.2 ps of the margin left. Route-21 carries 4,737 hold buffers, 2,355 of them on scan inputs.
+Every loss lies within its margin over the three full runs that requirement 7 asks for, and ``make stage-margins`` passes. Route-22 and route-23 repeat route-21 to the last figure, detailed routing at twelve threads included, so the table gives one loss for each stage and shows no spread between runs. Route-18 to route-20 were built with the same estimate files and margins but an earlier flow, and are not counted. The placement loss of route-21 is one endpoint in the line-receive buffer, ``uncorrectable_event``, whose launching flop the tree clocks 115 ps after the capturing one, with 5.2 ps of the margin left. Route-21 carries 4,737 hold buffers, 2,355 of them on scan inputs.

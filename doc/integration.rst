@@ -87,7 +87,7 @@ The kit set-up needs no fit. It reads the platform configuration and the Liberty
 
 The per-layer RC comes from a least-squares fit of this block's extracted nets to their global-route lengths by layer, with one scale of 1.05 set from the delays of the 1,000 worst setup paths. Its wire values lie near the extraction rules' figures, while V1 and V2 (24.7 and 28.7 ohm against the platform's 17.2) also carry the pin access and the extra cuts that the global routes leave out. The file also writes these via values into the technology, which OpenRCX reads, so every extraction of the flow sets the platform's via values first (``flow/kit_vias.tcl``), as the sign-off does. A fit to a build extracted with its own fitted vias is partly circular. This block holds every net to 16 loads, since its nets of 60 to 100 loads were estimated at about half their extracted slew. OpenRCX puts the coupling capacitance of each routed segment on its far node, while the estimate spreads it along the wire, so a long hop is estimated fast by about half its resistance times its coupling. The flow therefore splits every wire at 100 um (``max_wire_length`` in ``flow/load.tcl``). With that and the core reset synchronizer at the centre of the strip, the mean error came from 3.44% (route-19) to 2.78% (route-20), and it is 2.29% on route-21. A block with another net mix or another tree will see other path errors, so the file is only a starting point until the new block's own fit, made on extraction at the platform's vias, holds the 1,000 worst setup paths within 3% on average and 10% on any path on a build made with it.
 
-The stage margins are this block's measured losses. The placement setup margin covers the loss from placement to the tree before repair, which grows with the insertion delay of the tree and with how far clock gates land from their registers, and every loss moves with the estimate files and the ECO. A new block measures its own losses on builds made with the files in force, and a change of any of them calls for the table to be measured again. Hold repair is given the stage's setup margin as well, because without it the repair spends the setup slack that the margin is meant to keep. The hold margins decide the hold-buffer count. On this block the scan links inside one clock leaf keep 9 ps or more of FF hold without a buffer and lose at most 3.3 ps between stages, while links between branches of the tree, D pins, macro inputs and ports lose up to 18 to 22 ps, because the estimate gets the clock arrival of one leaf against another wrong. Estimated as placed wires, the wide nets below two taps of route-20 came out up to 22 ps late at FF, so the flow estimates the clock nets below the taps on their global routes once these exist, the trunk and spine on values of their own. One margin for both either buffers nearly every link inside a leaf (15,524 hold buffers in route-16 at 35 ps) or lies below the loss of the rest (route-17 at 15 ps lost 38.5 ps), so hold is repaired by endpoint class: 10 ps inside one leaf and 26 ps for the rest. Route-18 to route-20, built that way with the clock nets on placed wires, lost 17.7, 15.1 and 28.4 ps outside one leaf from global to detailed routing, route-20 over the 26 ps margin on one link between leaves. Route-21, with the clock nets on their global routes, lost 1.5 ps inside one leaf and 12.9 ps outside, with 4,737 hold buffers. A new block finds its own classes from its tree and measures each class's loss. Scan stitching repairs its links for setup to placement's margin, so that margin covers what the tree stage adds, its clock arrivals and the links that it orders by leaf (route-21: 149.8 ps against 155). The detailed-route margins are the ECO's, and their loss runs from the ECO's timing after repair to the extraction of its new route (route-21: 10.3 ps of setup, -0.5 ps of hold). Route-21 is the one full build with the present files, margins and flow (``MARGIN_RUNS`` in the Makefile). Each of its losses lies within its margin, but the table of requirement 7 asks for three full runs, so it is not met yet.
+The stage margins are this block's measured losses. The placement setup margin covers the loss from placement to the tree before repair, which grows with the insertion delay of the tree and with how far clock gates land from their registers, and every loss moves with the estimate files and the ECO. A new block measures its own losses on builds made with the files in force, and a change of any of them calls for the table to be measured again. Hold repair is given the stage's setup margin as well, because without it the repair spends the setup slack that the margin is meant to keep. The hold margins decide the hold-buffer count. On this block the scan links inside one clock leaf keep 9 ps or more of FF hold without a buffer and lose at most 3.3 ps between stages, while links between branches of the tree, D pins, macro inputs and ports lose up to 18 to 22 ps, because the estimate gets the clock arrival of one leaf against another wrong. Estimated as placed wires, the wide nets below two taps of route-20 came out up to 22 ps late at FF, so the flow estimates the clock nets below the taps on their global routes once these exist, the trunk and spine on values of their own. One margin for both either buffers nearly every link inside a leaf (15,524 hold buffers in route-16 at 35 ps) or lies below the loss of the rest (route-17 at 15 ps lost 38.5 ps), so hold is repaired by endpoint class: 10 ps inside one leaf and 26 ps for the rest. Route-18 to route-20, built that way with the clock nets on placed wires, lost 17.7, 15.1 and 28.4 ps outside one leaf from global to detailed routing, route-20 over the 26 ps margin on one link between leaves. Route-21, with the clock nets on their global routes, lost 1.5 ps inside one leaf and 12.9 ps outside, with 4,737 hold buffers. A new block finds its own classes from its tree and measures each class's loss. Scan stitching repairs its links for setup to placement's margin, so that margin covers what the tree stage adds, its clock arrivals and the links that it orders by leaf (route-21: 149.8 ps against 155). The detailed-route margins are the ECO's, and their loss runs from the ECO's timing after repair to the extraction of its new route (route-21: 10.3 ps of setup, -0.5 ps of hold). Route-21 to route-23 are the full builds with the present files, margins and flow (``MARGIN_RUNS`` in the Makefile), and every loss lies within its margin. The three builds repeat one another exactly, so the table gives no spread of the losses between builds, and a new block measures that spread on its own builds.
 
 Supply and power grid
 ---------------------

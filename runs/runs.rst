@@ -316,3 +316,23 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) for
      - 0
      - 47,341
      - 34,328
+   * - route-22
+     - 8addaac
+     - sign-off, SIGNOFF PASS; second full run of the present flow, a clean build that repeats route-21 exactly (same final DEF and netlist, same GDS shapes); RC check passes (2.29%)
+     - +0.006
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 47,341
+     - 34,328
+   * - route-23
+     - 7eb275b
+     - sign-off, SIGNOFF PASS; third full run of the present flow, detailed routing and the ECO at twelve threads; repeats route-21 exactly (same final DEF and netlist); RC check passes (2.29%); stage margins met over route-21 to route-23
+     - +0.006
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 47,341
+     - 34,328
