@@ -68,6 +68,13 @@ from = ["core_rst_n", "mgmt_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers and the tester holds both resets inactive in shift"
 
+# register map: every unused address read straight after a counter with a known count
+[[extra_bench]]
+top = "register_map_tb"
+files = ["tb/fc_words_pkg.sv", "tb/register_master.sv", "tests/cases/register_map_tb.sv", "tb/fakeram7_2048x39.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=unused_addresses"]
+
 [power]
 workload = "test=workload"
 

@@ -43,7 +43,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/penola_fcx.toml --only lock,design,bench,coverage,mutants`, the abc pdr proofs that the two surviving mutants change no output (`make mutant-proofs`), synthesis and the project's Tcl stages through placement and scan stitching, `signoff run --early` on the stitched database, and the project's own floorplan, four-state reset and scan shift checks. It takes about 14 minutes. The goals are judged only by the whole sign-off, because the locked `die_area_um2` goal is measured on the layout.
+It runs `signoff run signoff/penola_fcx.toml --only lock,design,bench,coverage,mutants`, whose coverage and mutant checks also run the register-map bench (tests/cases/register_map_tb.sv, which reads every unused address straight after a counter that holds a known count; a release counts the design's own bench alone), the abc pdr proofs that the two surviving mutants change no output (`make mutant-proofs`), synthesis and the project's Tcl stages through placement and scan stitching, `signoff run --early` on the stitched database, and the project's own floorplan, four-state reset and scan shift checks. It takes about 14 minutes. The goals are judged only by the whole sign-off, because the locked `die_area_um2` goal is measured on the layout.
 
 `make signoff` builds from the checkout to GDS and the hand-off views (placement, scan stitching, clock tree, global and detailed routing, the ECO on the routed database, fill, GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC in build/views/) and then runs the whole sign-off and the project's own checks: clock skew, SLVT share, the hold-buffer count by endpoint class, scan shift through every chain, the four-state reset check, the RC check of requirement 6 (`make rc-check`) and the stage-margin table of requirement 7 (`make stage-margins`). It took 2 hours 54 minutes to the views and 40 minutes for the sign-off and the project's checks at eight cores (route-21, beside other runs), and a detailed route needs about 30 GB of memory. `ROUTE_THREADS` sets the thread count of detailed routing and the ECO (eight by default). Route-23 at twelve gave the same layout as route-21 and route-22 at eight. When the ECO's new route leaves a pin over the slew or capacitance limit, a second ECO round repairs and routes again, which adds about 50 minutes. `make stage-slack RUN=name` adds a finished run's stage slack to runs/stage_slack.csv, and `make stage-margins` judges the runs named in `MARGIN_RUNS` of the Makefile, those built with the present estimate files and margins, and fails while fewer than three are named. `make rc-fit` fits flow/layer_rc.tcl again to the current build, `make hold-fit` the FF values of flow/layer_rc_ff.tcl and `make trunk-fit` the trunk's values of flow/trunk_rc.tcl. `make model` runs the Murphi models of the line protocol (outside CI; it installs the Debian package rumur).
 
@@ -62,7 +62,7 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs of
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, line protocol, floorplan, integration notes, design review |
 | runs/ | table of runs and a record of each |
-| tests/cases/ | benches of the project's own checks and the mutant proofs |
+| tests/cases/ | register-map bench, benches of the project's own checks and the mutant proofs |
 
 ## Open items
 
