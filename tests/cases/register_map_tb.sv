@@ -20,70 +20,36 @@ module register_map_tb;
   logic [31:0] pcs_tx_data;
   logic pcs_tx_ordered_set;
   logic pcs_tx_valid;
+  logic pcs_tx_ready = 1;
+  logic [31:0] framer_rx_data = '0;
+  logic framer_rx_start = 0;
+  logic framer_rx_end = 0;
+  logic [3:0] framer_rx_byte_enable = '0;
+  logic framer_rx_valid = 0;
+  logic framer_rx_ready;
   logic [31:0] framer_tx_data;
   logic framer_tx_start;
   logic framer_tx_end;
   logic [3:0] framer_tx_byte_enable;
   logic framer_tx_valid;
-  logic framer_rx_ready;
+  logic framer_tx_ready = 1;
   logic reg_request;
   logic reg_write;
   logic [9:0] reg_address;
   logic [31:0] reg_write_data;
   logic reg_acknowledge;
   logic [31:0] reg_read_data;
+  logic scan_mode = 0;
+  logic scan_enable = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   real core_period = 1.0;
   longint core_cycle = 0;
 
-  penola_fcx dut (
-    .core_clk(core_clk),
-    .mgmt_clk(mgmt_clk),
-    .core_rst_n(core_rst_n),
-    .mgmt_rst_n(mgmt_rst_n),
-    .pcs_rx_data(pcs_rx_data),
-    .pcs_rx_ordered_set(pcs_rx_ordered_set),
-    .pcs_rx_valid(pcs_rx_valid),
-    .pcs_rx_ready(pcs_rx_ready),
-    .pcs_tx_data(pcs_tx_data),
-    .pcs_tx_ordered_set(pcs_tx_ordered_set),
-    .pcs_tx_valid(pcs_tx_valid),
-    .pcs_tx_ready(1'b1),
-    .framer_rx_data('0),
-    .framer_rx_start(1'b0),
-    .framer_rx_end(1'b0),
-    .framer_rx_byte_enable('0),
-    .framer_rx_valid(1'b0),
-    .framer_rx_ready(framer_rx_ready),
-    .framer_tx_data(framer_tx_data),
-    .framer_tx_start(framer_tx_start),
-    .framer_tx_end(framer_tx_end),
-    .framer_tx_byte_enable(framer_tx_byte_enable),
-    .framer_tx_valid(framer_tx_valid),
-    .framer_tx_ready(1'b1),
-    .reg_request(reg_request),
-    .reg_write(reg_write),
-    .reg_address(reg_address),
-    .reg_write_data(reg_write_data),
-    .reg_acknowledge(reg_acknowledge),
-    .reg_read_data(reg_read_data),
-    .scan_mode(1'b0),
-    .scan_enable(1'b0),
-    .scan_in('0),
-    .scan_out(scan_out)
-  );
+  penola_fcx dut (.*);
 
-  register_master registers (
-    .mgmt_clk(mgmt_clk),
-    .mgmt_rst_n(mgmt_rst_n),
-    .reg_request(reg_request),
-    .reg_write(reg_write),
-    .reg_address(reg_address),
-    .reg_write_data(reg_write_data),
-    .reg_acknowledge(reg_acknowledge),
-    .reg_read_data(reg_read_data)
-  );
+  register_master registers (.*);
 
   // clocks
   initial begin

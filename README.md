@@ -8,7 +8,7 @@ The picture is the routed strip of run route-21, 83.4 um by 813.2 um, north at t
 
 ## Status
 
-The main line meets both exit criteria on run route-22, a clean build of commit 8addaac with `make signoff SIGNOFF_FLAGS=--record`. It gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and `signoff run signoff/penola_fcx.toml --release` on the same build, with the empty pending list of commit 98fc886, gave SIGNOFF PASS with the release bars (29 checks passed, none open). Every check of the project's own passes on it: the RC check of requirement 6 (mean 2.29%, worst path -9.53%) and the stage-margin table of requirement 7 over route-21, route-22 and route-23, the three full runs with the present estimate files, margins and flow. Route-22 and route-23 (commit 7eb275b, detailed routing and the ECO at twelve threads) repeat route-21 (commit 1195612) exactly, with the same final DEF, netlist and GDS shapes, so the table holds one set of losses three times (runs/route-22.rst). The commits after 8addaac change the documents, the records, the pending list, `MARGIN_RUNS` and the make variable `ROUTE_THREADS`, which sets the thread count of detailed routing and the ECO and stays at eight. Commit c5e9227 adds the register-map bench to the sign-off configuration. The whole sign-off was not run again after it; the coverage and mutant checks, the only ones that run an extra bench, pass on that commit. The picture and the table below are route-21's, and route-22 and route-23 give the same figures.
+The main line meets both exit criteria on run route-22, a clean build of commit 8addaac with `make signoff SIGNOFF_FLAGS=--record`. It gave **SIGNOFF PASS** in `signoff run` (modes func and shift at SS, TT and FF, 28 checks passed, none open), and `signoff run signoff/penola_fcx.toml --release` on the same build, with the empty pending list of commit 98fc886, gave SIGNOFF PASS with the release bars (29 checks passed, none open). Every check of the project's own passes on it: the RC check of requirement 6 (mean 2.29%, worst path -9.53%) and the stage-margin table of requirement 7 over route-21, route-22 and route-23, the three full runs with the present estimate files, margins and flow. Route-22 and route-23 (commit 7eb275b, detailed routing and the ECO at twelve threads) repeat route-21 (commit 1195612) exactly, with the same final DEF, netlist and GDS shapes, so the table holds one set of losses three times (runs/route-22.rst). The commits after 8addaac change the documents, the records, the pending list, `MARGIN_RUNS` and the make variable `ROUTE_THREADS`, which sets the thread count of detailed routing and the ECO and stays at eight. Commit c5e9227 adds the register-map bench to the sign-off configuration. The whole sign-off was not run again after it; the coverage and mutant checks, the only ones that run an extra bench, pass on it and on the commits after it. The picture and the table below are route-21's, and route-22 and route-23 give the same figures.
 
 Release 1.0 (route-16, commit 9b4426d) is the last release. It carries two faults at the ports that the bench found later and that the main line repairs (design review C18 and C19): fewer than six primitive signals between frames after a link reset from the array, and a link status whose credit and outstanding charge come from different cycles. The RTL is frozen at commit bc2e65d (doc/specification.rst, RTL freeze), and runs/ holds the record of every run.
 
